@@ -204,9 +204,11 @@ module assignment_unit (
     // ------------------------------------------------------------------------
     wire work_clk;
 
+    // The gate opens during reset, so the reset reaches the round state from
+    // any power-up state in simulation
     clock_gate u_work_gate (
         .clk       (clk),
-        .enable    ((state != STATE_IDLE) || start_event),
+        .enable    ((state != STATE_IDLE) || start_event || !reset_n),
         .test_mode (test_mode),
         .gated_clk (work_clk)
     );

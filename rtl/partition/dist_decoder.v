@@ -17,7 +17,7 @@ module dist_decoder (
     // point store write port
     output reg         point_write_enable,
     output reg  [8:0]  point_write_address,
-    output reg  [31:0] point_write_data,
+    output wire [31:0] point_write_data,
 
     // buffer state
     output reg  [1:0]  point_loaded,
@@ -210,15 +210,25 @@ module dist_decoder (
         end
     end
 
+    // Bit 29 of a stored point is always 0, so it is not held in a register
+    reg [1:0]  point_write_flags;
+    reg [28:0] point_write_entry;
+
     always @(posedge clk) begin
         if (head_write) begin
             point_write_address <= {load_buffer, write_index[7:0]};
-            point_write_data    <= {head_last, head_ahead, 1'b0, head_entry[28:0]};
+            point_write_flags   <= {head_last, head_ahead};
+            point_write_entry   <= head_entry[28:0];
         end
     end
 
+    assign point_write_data = {point_write_flags, 1'b0, point_write_entry};
+
     // Point counts
-    wire point_count_enable = head_close;
+    // Every gate of a reset register here opens during reset, because a
+    // register whose clock never ticks keeps its power-up state in simulation
+    // when the reset is low from time zero.
+    wire point_count_enable = head_close || !reset_n;
     wire point_count_clk;
 
     clock_gate u_point_count_gate (
@@ -341,7 +351,7 @@ module dist_decoder (
 
     clock_gate u_flash_count_gate (
         .clk       (clk),
-        .enable    (flash_close),
+        .enable    (flash_close || !reset_n),
         .test_mode (test_mode),
         .gated_clk (flash_count_clk)
     );
@@ -487,7 +497,7 @@ module dist_decoder (
 
     clock_gate u_holding_gate (
         .clk       (clk),
-        .enable    (address_load || data_load),
+        .enable    (address_load || data_load || !reset_n),
         .test_mode (test_mode),
         .gated_clk (holding_clk)
     );
@@ -514,7 +524,7 @@ module dist_decoder (
 
     clock_gate u_light_yield_gate (
         .clk       (clk),
-        .enable    (light_yield_load),
+        .enable    (light_yield_load || !reset_n),
         .test_mode (test_mode),
         .gated_clk (light_yield_clk)
     );
@@ -537,7 +547,7 @@ module dist_decoder (
 
     clock_gate u_status_gate (
         .clk       (clk),
-        .enable    (status_enable),
+        .enable    (status_enable || !reset_n),
         .test_mode (test_mode),
         .gated_clk (status_clk)
     );
@@ -574,7 +584,7 @@ module dist_decoder (
 
     clock_gate u_response_gate (
         .clk       (clk),
-        .enable    (execute_local || table_finish),
+        .enable    (execute_local || table_finish || !reset_n),
         .test_mode (test_mode),
         .gated_clk (response_clk)
     );

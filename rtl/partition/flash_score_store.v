@@ -50,12 +50,13 @@ module flash_score_store (
 
     reg        lower_pending;
     reg        lower_matrix;
-    reg [8:0]  lower_address;
+    reg [6:0]  lower_address;
     reg [7:0]  lower_code;
     reg [1:0]  lower_lane;
 
     wire [8:0] upper_address_next = {score_matrix, 1'b1, score_cluster, score_flash[2:1]};
-    wire [8:0] lower_address_next = {2'b10, score_matrix, score_cluster, score_flash[2]};
+    // Lower score bytes sit at 0x100 to 0x17F, so only seven bits are held
+    wire [6:0] lower_address_next = {score_matrix, score_cluster, score_flash[2]};
     wire [31:0] lower_mask = {{8{lower_lane == 2'd3}},
                               {8{lower_lane == 2'd2}},
                               {8{lower_lane == 2'd1}},
@@ -87,7 +88,7 @@ module flash_score_store (
             lower_code    <= score_code[7:0];
             lower_lane    <= score_flash[1:0];
         end else if (lower_pending) begin
-            write_address <= lower_address;
+            write_address <= {2'b10, lower_address};
             write_data    <= {4{lower_code}};
             write_mask    <= lower_mask;
         end else if (flash_write_grant) begin
@@ -158,16 +159,18 @@ module flash_score_store (
     wire matrix0_clk;
     wire matrix1_clk;
 
+    // Both gates open during reset, so the reset reaches the masks from any
+    // power-up state in simulation
     clock_gate u_matrix0_gate (
         .clk       (clk),
-        .enable    (start0 || (score_valid && !score_matrix)),
+        .enable    (start0 || (score_valid && !score_matrix) || !reset_n),
         .test_mode (test_mode),
         .gated_clk (matrix0_clk)
     );
 
     clock_gate u_matrix1_gate (
         .clk       (clk),
-        .enable    (start1 || (score_valid && score_matrix)),
+        .enable    (start1 || (score_valid && score_matrix) || !reset_n),
         .test_mode (test_mode),
         .gated_clk (matrix1_clk)
     );

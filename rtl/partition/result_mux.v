@@ -30,9 +30,11 @@ module result_mux (
 
     assign match_free = !staging_valid;
 
+    // The gate opens during reset, so the reset reaches the staging register
+    // from any power-up state in simulation
     clock_gate u_staging_gate (
         .clk       (clk),
-        .enable    (match_load),
+        .enable    (match_load || !reset_n),
         .test_mode (test_mode),
         .gated_clk (staging_clk)
     );

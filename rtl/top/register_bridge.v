@@ -115,12 +115,15 @@ module register_bridge (
     end
 
     // Request hold, reset to a read of the ID register so that a port reset
-    // in mid-crossing can at worst start a harmless read.
+    // in mid-crossing can at worst start a harmless read. The gates of reset
+    // registers stay open during reset, because a register whose clock never
+    // ticks keeps its power-up state in simulation when the reset is low from
+    // time zero and so has no falling edge.
     wire held_clk;
 
     clock_gate u_held_gate (
         .clk       (reg_clk),
-        .enable    (port_start),
+        .enable    (port_start | ~reg_rst_n),
         .test_mode (test_mode),
         .gated_clk (held_clk)
     );
@@ -142,7 +145,7 @@ module register_bridge (
 
     clock_gate u_rdata_gate (
         .clk       (reg_clk),
-        .enable    (port_done),
+        .enable    (port_done | ~reg_rst_n),
         .test_mode (test_mode),
         .gated_clk (rdata_clk)
     );
@@ -285,20 +288,20 @@ module register_bridge (
         read_data <= decode_local ? local_data : response_data;
     end
 
-    // Drift constants
+    // Drift constants, gates open during reset as for the request hold
     wire scale_clk;
     wire base_clk;
 
     clock_gate u_scale_gate (
         .clk       (clk),
-        .enable    (decode_local & access_write & scale_hit),
+        .enable    ((decode_local & access_write & scale_hit) | ~rst_n),
         .test_mode (test_mode),
         .gated_clk (scale_clk)
     );
 
     clock_gate u_base_gate (
         .clk       (clk),
-        .enable    (decode_local & access_write & base_hit),
+        .enable    ((decode_local & access_write & base_hit) | ~rst_n),
         .test_mode (test_mode),
         .gated_clk (base_clk)
     );
