@@ -19,7 +19,7 @@ GRADE_DIR    ?= $(abspath $(BUILD))/grade
 export PROJECT_ROOT GRADE_DIR
 
 STAGES = floorplan macros pins scan grid global stitch resize detail
-ROUTE_STAGES = cts grt
+ROUTE_STAGES = cts grt route final gds routed-picture
 
 .PHONY: FORCE
 FORCE:
@@ -47,9 +47,12 @@ CI_FUNCTION = lock,design,bench,coverage,mutants
 
 .PHONY: ci-tests ci-function ci-physical ci-early check-grade
 
+# CI stops at placement, so the top reads the placed partition's model.
+CI_ABSTRACT = ABSTRACT_SOURCE=$(BUILD)/volume_matcher/3_place.odb
+
 ci:
 	$(MAKE) ci-tests
-	$(MAKE) -j 2 ci-function ci-physical
+	$(MAKE) -j 2 ci-function ci-physical $(CI_ABSTRACT)
 	@echo "ci: every step passed"
 
 # The grade check must pass on the derived views and fail on the unaged case.
@@ -68,6 +71,7 @@ ci-tests:
 	git diff --exit-code --stat -- tests/cases
 	$(PYTHON) -m pytest -q tests
 	$(MAKE) check-reset-x
+	$(MAKE) check-layout-cases
 
 ci-function:
 	@mkdir -p $(CI_DIR)
@@ -100,6 +104,7 @@ $(foreach target,synth $(STAGES) place abstract,$(eval $(target)-%: grade ; $$(M
 
 $(foreach target,synth $(STAGES) place,$(target)-nishio_fm): abstract-volume_matcher
 $(foreach target,$(ROUTE_STAGES),$(eval $(target)-%: grade ; $$(MAKE) LEVEL=$$* $(target)))
+$(foreach target,$(ROUTE_STAGES),$(target)-nishio_fm): abstract-volume_matcher grt-volume_matcher
 check-floorplan-nishio_fm: abstract-volume_matcher
 
 ci-flow: grade
@@ -154,6 +159,71 @@ check-reset-x:
 	  echo "ci: the reset check passed a one-cycle rst_n"; exit 1; fi
 	@tail -1 $(RESET_X_DIR)/short.log
 
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The partition is signed off first, since the top's levels check reads its
+# report. Every check runs even when an earlier one fails, and the target
+# fails at the end if any did.
+SIGNOFF_DIR  = $(BUILD)/signoff
+SIGNOFF_LOGS = $(SIGNOFF_DIR)/logs
+SIGNOFF_CHECKS = signoff-volume_matcher signoff-nishio_fm flat-timing \
+                 check-final-floorplan check-final-scan check-reset-x \
+                 check-topmetal2 check-clock-trunks
+
+.PHONY: signoff $(SIGNOFF_CHECKS)
+
+signoff: gds-volume_matcher gds-nishio_fm routed-picture-volume_matcher routed-picture-nishio_fm
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  if $(MAKE) $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+	    tail -1 $(SIGNOFF_LOGS)/$$check.log; \
+	  else \
+	    tail -5 $(SIGNOFF_LOGS)/$$check.log; failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
+
+SIGNOFF_LEVELS = signoff-volume_matcher signoff-nishio_fm
+
+$(SIGNOFF_LEVELS): signoff-%: grade
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/$*.toml > $(SIGNOFF_LOGS)/$*.run.log 2>&1 \
+	  || { tail -40 $(SIGNOFF_LOGS)/$*.run.log; exit 1; }
+	@grep -E '^SIGNOFF' $(SIGNOFF_LOGS)/$*.run.log
+
+check-topmetal2:
+	@status=0; \
+	$(MAKE) LEVEL=volume_matcher topmetal2-spacing || status=1; \
+	$(MAKE) LEVEL=nishio_fm topmetal2-spacing || status=1; \
+	exit $$status
+
+check-clock-trunks:
+	@status=0; \
+	$(MAKE) LEVEL=volume_matcher clock-trunk-audit || status=1; \
+	$(MAKE) LEVEL=nishio_fm clock-trunk-audit || status=1; \
+	exit $$status
+
+# Both layout checks must fail on their bad cases and pass the good ones.
+.PHONY: check-layout-cases
+check-layout-cases:
+	tests/cases/topmetal2_spacing/run_cases.sh $(BUILD)/layout_checks/topmetal2_spacing_cases
+	tests/cases/clock_trunk/run_cases.sh $(BUILD)/layout_checks/clock_trunk_cases
+
+check-final-floorplan:
+	$(MAKE) LEVEL=volume_matcher check CHECK_DB=$(BUILD)/volume_matcher/6_final.odb
+	$(MAKE) LEVEL=nishio_fm check CHECK_DB=$(BUILD)/nishio_fm/6_final.odb
+
+check-final-scan:
+	$(MAKE) LEVEL=volume_matcher check-scan SCAN_INPUT=$(BUILD)/volume_matcher/6_final.odb \
+	  SCAN_DIR=$(SIMULATION_DIR)/final/volume_matcher
+	$(MAKE) LEVEL=nishio_fm check-scan SCAN_INPUT=$(BUILD)/nishio_fm/6_final.odb \
+	  SCAN_DIR=$(SIMULATION_DIR)/final/nishio_fm
+
 clean-%: FORCE
 	rm -rf $(BUILD)/$*
 
@@ -177,7 +247,7 @@ ifeq ($(strip $(SLOW_STDCELL_LIB)),)
 endif
 
 SDC_INPUTS    = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))$(DESIGN_NAME).*.sdc))
-VIEW_INPUTS   = flow/kit.mk $(LEVEL_FLOW)/config.mk $(SDC_INPUTS) \
+VIEW_INPUTS   = flow/kit.mk $(LEVEL_FLOW)/config.mk $(SDC_INPUTS) $(wildcard $(PARTITION_CLOCK_REPORT)) \
                 $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LEFS)
 CONFIG_INPUTS = $(VIEW_INPUTS) $(LEVEL_FLOW)/settings.tcl flow/scripts/load.tcl
 
@@ -310,6 +380,58 @@ $(eval $(call stage_report_rules,4_1_cts,cts))
 $(eval $(call stage_report_rules,5_1_grt,grt))
 
 # ------------------------------------------------------------------------------
+# Detailed route, final database, GDS
+# ------------------------------------------------------------------------------
+
+$(eval $(call stage_rules,route,5_2_route,flow/scripts/detail_route.tcl,$(B)/5_1_grt.odb))
+
+FINAL_DB  = $(B)/6_final.odb
+FINAL_DEF = $(B)/6_final.def
+FINAL_V   = $(B)/6_final.v
+FINAL_GDS = $(B)/6_final.gds
+
+.PHONY: final gds
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+
+$(B)/6_final.stamp: $(B)/5_2_route.odb FORCE
+	$(call stamp,$(CONFIG_INPUTS) flow/scripts/final.tcl $(B)/5_2_route.odb)
+
+$(FINAL_DB): export DEF_OUTPUT = $(abspath $(FINAL_DEF))
+$(FINAL_DB): export NETLIST_OUTPUT = $(abspath $(FINAL_V))
+$(FINAL_DB): $(B)/6_final.stamp
+	$(call openroad_stage,flow/scripts/final.tcl,$(B)/5_2_route.odb,$@)
+
+# The platform's stream-out reads the DEF from its results folder, where its
+# layer file finds the LEFs. The platform streams only GDS_FILES, so the
+# macros' layouts are added to it.
+$(B)/6_gds.stamp: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DEF) $(ADDITIONAL_GDS))
+
+$(FINAL_GDS): $(B)/6_gds.stamp
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(FINAL_DEF) $(ORFS_RESULTS)/6_final.def
+	rm -f $(ORFS_RESULTS)/6_final.gds
+	$(ORFS_MAKE) do-gds GDS_FILES="$(GDS_FILES) $(ADDITIONAL_GDS)" \
+	  > $(B)/logs/6_gds.log 2>&1 || { tail -30 $(B)/logs/6_gds.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+ROUTED_PICTURE = runs/pictures/$(LEVEL)_routed.png
+
+.PHONY: routed-picture
+routed-picture: $(ROUTED_PICTURE)
+
+$(B)/6_picture.stamp: $(FINAL_DB) FORCE
+	$(call stamp,flow/scripts/picture.py $(FINAL_DEF))
+
+$(ROUTED_PICTURE): $(B)/6_picture.stamp
+	@mkdir -p $(@D)
+	klayout -zz -r flow/scripts/picture.py -rd def_file=$(abspath $(FINAL_DEF)) -rd width=900 \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd out=$(abspath $@) \
+	  > $(B)/logs/routed_picture.log 2>&1 || { tail -20 $(B)/logs/routed_picture.log; exit 1; }
+	@ls -l $@
+
+# ------------------------------------------------------------------------------
 # Abstract
 # ------------------------------------------------------------------------------
 
@@ -321,23 +443,28 @@ ABSTRACT_LEF  = $(ABSTRACT_DIR)/$(DESIGN_NAME).lef
 ABSTRACT_CORNERS = $(CORNERS) typ
 ABSTRACT_LIBS = $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
+# The release models the routed level; CI, which stops at placement, models
+# the placed one with a tree built for the model alone.
+ABSTRACT_SOURCE ?= $(FINAL_DB)
+export RCX_RULES = $(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules
+
 .PHONY: abstract
 abstract: $(ABSTRACT_LEF) $(ABSTRACT_LIBS)
 
-$(ABSTRACT_DIR)/lef.stamp: $(B)/3_place.odb FORCE
-	$(call stamp,flow/scripts/abstract_lef.tcl $(B)/3_place.odb)
+$(ABSTRACT_DIR)/lef.stamp: $(ABSTRACT_SOURCE) FORCE
+	$(call stamp,flow/scripts/abstract_lef.tcl $(ABSTRACT_SOURCE))
 
 $(ABSTRACT_LEF): $(ABSTRACT_DIR)/lef.stamp
-	STAGE_INPUT=$(abspath $(B)/3_place.odb) LEF_OUTPUT=$(abspath $@) \
+	STAGE_INPUT=$(abspath $(ABSTRACT_SOURCE)) LEF_OUTPUT=$(abspath $@) \
 	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/abstract_lef.tcl \
 	  > $(B)/logs/abstract_lef.log 2>&1 || { tail -20 $(B)/logs/abstract_lef.log; exit 1; }
 
 define abstract_lib_rules
-$(ABSTRACT_DIR)/$(1).stamp: $(B)/3_place.odb FORCE
-	$$(call stamp,$(CONFIG_INPUTS) flow/scripts/abstract_lib.tcl $(B)/3_place.odb)
+$(ABSTRACT_DIR)/$(1).stamp: $(ABSTRACT_SOURCE) FORCE
+	$$(call stamp,$(CONFIG_INPUTS) flow/scripts/abstract_lib.tcl $(ABSTRACT_SOURCE))
 
 $(ABSTRACT_DIR)/$(DESIGN_NAME)_$(1).lib: $(ABSTRACT_DIR)/$(1).stamp
-	STAGE_INPUT=$(abspath $(B)/3_place.odb) LIB_OUTPUT=$$(abspath $$@) CORNERS=$(1) \
+	STAGE_INPUT=$$(abspath $(ABSTRACT_SOURCE)) LIB_OUTPUT=$$(abspath $$@) CORNERS=$(1) \
 	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/abstract_lib.tcl \
 	  > $(B)/logs/abstract_$(1).log 2>&1 || { tail -20 $(B)/logs/abstract_$(1).log; exit 1; }
 endef
@@ -369,6 +496,20 @@ check: $(CHECK_DB) $(B)/2_1_floorplan.odb
 # The chains are shifted in the placed netlist, with cell models from Liberty.
 SCAN_INPUT ?= $(B)/3_place.odb
 SCAN_DIR   ?= $(BUILD)/checks/$(LEVEL)
+
+# TopMetal2 spacing on the GDS, and the clock trunks in the final database
+LAYOUT_CHECK_DIR = $(BUILD_DIR)/layout_checks/$(LEVEL)
+
+.PHONY: topmetal2-spacing clock-trunk-audit
+topmetal2-spacing:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	klayout -b -r scripts/layout_checks/topmetal2_spacing.drc -rd gds=$(abspath $(FINAL_GDS)) \
+	  -rd top=$(DESIGN_NAME) -rd report=$(LAYOUT_CHECK_DIR)/topmetal2_spacing.lyrdb \
+	  -rd expect_topmetal2=$(if $(filter nishio_fm,$(LEVEL)),true,false)
+
+clock-trunk-audit:
+	scripts/layout_checks/clock_trunk_audit.sh $(abspath $(FINAL_DB)) \
+	  $(LAYOUT_CHECK_DIR)/clock_trunk_audit.rpt "$(LIB_FILES)"
 
 .PHONY: check-scan
 check-scan: $(SCAN_INPUT)

@@ -104,8 +104,14 @@ set_output_delay {*}$core_clock -min 0.0           $match_outputs
 
 # Test ports
 set mode_inputs  [get_ports {scan_en test_mode}]
-set test_inputs  [get_ports {scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+set test_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+                             scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+                             scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]
+                             scan_in[17] scan_in[18]}]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+                             scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+                             scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
+                             scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
 set_input_delay  {*}$core_clock -max $mode_budget $mode_inputs
 set_input_delay  {*}$core_clock -min 0.0          $mode_inputs
 set_input_delay  {*}$core_clock -max $test_budget $test_inputs
@@ -127,12 +133,12 @@ set_input_delay  {*}$register_clock -min 0.0              $register_inputs
 set_output_delay {*}$register_clock -max $register_budget $register_outputs
 set_output_delay {*}$register_clock -min 0.0              $register_outputs
 
-# Top scan chains
-# Chains 16 to 19 are the top's own, and one of them may hold the reg_clk
-# flip-flops, so their ports are timed against both clocks.
-set top_scan_inputs  [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
-set top_scan_outputs [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
-set_input_delay  {*}$register_clock -max $test_budget -add_delay $top_scan_inputs
-set_input_delay  {*}$register_clock -min 0.0          -add_delay $top_scan_inputs
-set_output_delay {*}$register_clock -max $test_budget -add_delay $top_scan_outputs
-set_output_delay {*}$register_clock -min 0.0          -add_delay $top_scan_outputs
+# Register scan chain
+# The flow stitches the reg_clk flip-flops last, into chain 19 alone, so its
+# ports are timed against reg_clk only.
+set register_scan_input  [get_ports {scan_in[19]}]
+set register_scan_output [get_ports {scan_out[19]}]
+set_input_delay  {*}$register_clock -max $test_budget $register_scan_input
+set_input_delay  {*}$register_clock -min 0.0          $register_scan_input
+set_output_delay {*}$register_clock -max $test_budget $register_scan_output
+set_output_delay {*}$register_clock -min 0.0          $register_scan_output

@@ -63,6 +63,10 @@ set test_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$core_clock -max $mode_budget $mode_inputs
 set_input_delay  {*}$core_clock -min 0.0          $mode_inputs
 set_input_delay  {*}$core_clock -max $test_budget $test_inputs
-set_input_delay  {*}$core_clock -min 0.0          $test_inputs
+# The top reaches every scan input over at least 1.1 mm of buffered wire from
+# its test ports, which takes over 0.2 ns at the fast corner, so the chains'
+# first flip-flops are held against that rather than against a zero delay.
+set test_hold_budget 0.2
+set_input_delay  {*}$core_clock -min $test_hold_budget $test_inputs
 set_output_delay {*}$core_clock -max $test_budget $test_outputs
 set_output_delay {*}$core_clock -min 0.0          $test_outputs

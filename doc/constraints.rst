@@ -76,8 +76,11 @@ test                    ``scan_en``, ``test_mode``  clk       4.35 ns   12.5 ns
 ======================  ==========================  ========  ========  =========
 
 The top's own chains enter at ``scan_in[19:16]`` and leave at
-``scan_out[19:16]``. One of them may hold the ``reg_clk`` flip-flops, so these
-eight ports are timed against both clocks. The scan ports are declared in the
+``scan_out[19:16]``. The flow stitches the ``reg_clk`` flip-flops last, into
+chain 19 alone, so ``scan_in[19]`` and ``scan_out[19]`` are timed against
+``reg_clk`` and every other test port against ``clk``. Timed against both
+clocks, the port of chain 19 met the crossing bound of exception 5 from the
+``clk`` input delay and missed it by 2.8 ns after the tree. The scan ports are declared in the
 RTL, so scan stitching adds no top-level port and the same constraints serve
 the netlist before and after it.
 
@@ -177,6 +180,14 @@ Ports                                                          func       shift
 ``result_data``
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``          7.2 ns     15.35 ns
 =============================================================  =========  ========
+
+Every input budget starts at a minimum delay of 0 ns, except that of
+``scan_in``. The closest partition scan pin lies 1.1 mm of buffered wire from
+the top's test ports, which takes more than 0.2 ns at the fast corner, so the
+minimum input delay of ``scan_in`` is 0.2 ns in both modes. The first
+flip-flop of each chain is clocked up to 0.15 ns after the mean arrival, and
+a zero minimum delay left its hold 0.09 ns short with no setup slack to spare
+for a delay cell at the slow corner.
 
 In functional mode a test port leaves the partition 8.695 - 7.2 - 0.26 =
 1.235 ns, enough only for a register at the pin cluster driving the pin.

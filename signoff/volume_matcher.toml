@@ -55,7 +55,7 @@ output_ns = [0.0, 6.521]
 [[timing.port]]
 name      = ["scan_*", "test_mode"]
 modes     = ["func"]
-input_ns  = [0.0, 7.2]
+input_ns  = [0.2, 7.2]
 output_ns = [0.0, 7.2]
 
 [[timing.port]]
@@ -67,7 +67,7 @@ output_ns = [0.0, 12.5]
 [[timing.port]]
 name      = ["scan_*", "test_mode"]
 modes     = ["shift"]
-input_ns  = [0.0, 15.35]
+input_ns  = [0.2, 15.35]
 output_ns = [0.0, 15.35]
 
 [[timing.port]]

@@ -24,6 +24,9 @@ export FUNC_SDC_FILE ?= $(PROJECT_ROOT)/constraints/nishio_fm.func.sdc
 BUILD_DIR       ?= $(PROJECT_ROOT)/build
 PARTITION_VIEWS  = $(BUILD_DIR)/volume_matcher/abstract
 
+# The top's clock tree follows the partition's register latency.
+export PARTITION_CLOCK_REPORT = $(BUILD_DIR)/volume_matcher/reports/5_1_grt.rpt
+
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/volume_matcher.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/volume_matcher_slow.lib
 export SLOW_LIB_FILES  = $(SLOW_STDCELL_LIB) $(PARTITION_VIEWS)/volume_matcher_slow.lib

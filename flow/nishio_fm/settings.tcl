@@ -58,6 +58,7 @@ set feed_length        10.0
 set scan_chain_count   4
 set scan_in_port       scan_in
 set scan_out_port      scan_out
+set scan_port_buffer   sg13g2_buf_2
 set scan_enable_port   scan_en
 set scan_port_first    16
 set scan_domains       {clk reg_clk}
@@ -71,3 +72,71 @@ set scan_band_height   20.0
 set place_density      0.60
 set place_pad_global   0
 set place_pad_detail   0
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree's leaves too.
+set cts_buffers          {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_root_buffer      sg13g2_buf_8
+set cts_cluster_size     8
+set cts_max_fanout       8
+set cts_cluster_diameter 50
+set cts_buffer_distance  100
+
+# The core clock enters at the junction of the L, beside its sinks, and gets
+# a buffer just inside the pin. The tree builder skips a net that one of its
+# own buffer cells drives, so the root wire takes a cell outside its list.
+set clock_port             clk
+set clock_pin_buffer_inset 10.0
+set clock_root_wire_length 300
+set clock_root_wire_buffer sg13g2_buf_16
+
+# The root wire ends at the hub where the channels cross, between u_volume0,
+# u_volume3 and u_volume2 (w + c/2, h + 3c/2). A branch from it runs to each
+# partition's clock pin with a repeater every root-wire spacing, along the
+# channel when the pin lies within the turn distance of it.
+set clock_hub              {1822.4 1186.4}
+set clock_branch_buffer    sg13g2_buf_16
+set clock_branch_turn      100.0
+
+# Pads balance the branches and the registers' tree. A partition's registers
+# are clocked this long after its pin at the slow corner, on average (run G2).
+set clock_pad_buffer        sg13g2_buf_2
+set clock_pad_delay         0.08
+set clock_pad_limit         80
+set partition_clock_latency 2.82
+
+# Trunks above the leaf level route on these layers under the grade's rule.
+set clock_trunk_layers   Metal4-Metal5
+
+set cts_setup_margin     0.2
+set cts_tns_end_percent  100
+set cts_hold_margin      0.1
+
+set cts_gate_max_sinks   5
+set cts_gate_max_wire    50.0
+set cts_gate_buffer      sg13g2_buf_4
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set grt_setup_margin      0.0
+set grt_slew_margin       25
+set grt_cap_margin        10
+set grt_hold_margin       0.1
+set antenna_diode         sg13g2_antennanp
+set antenna_iterations    5
+set antenna_ratio_margin  10
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# Plain fill only; the kit has no decap cell that keeps Metal1 clean.
+set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set droute_end_iteration   64
+set antenna_droute_rounds  3

@@ -22,7 +22,31 @@ estimate_parasitics -placement
 set clock_term [$block findBTerm $clock_port]
 set pin_box [[lindex [$clock_term getBPins] 0] getBBox]
 set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
-set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu - $clock_pin_buffer_inset}]
+set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+
+# The buffer goes inside the core, away from the pin's own edge.
+set die_box [$block getDieArea]
+set edges [list \
+  [expr {$pin_x - double([$die_box xMin]) / $dbu}] $clock_pin_buffer_inset 0 \
+  [expr {double([$die_box xMax]) / $dbu - $pin_x}] -$clock_pin_buffer_inset 0 \
+  [expr {$pin_y - double([$die_box yMin]) / $dbu}] 0 $clock_pin_buffer_inset \
+  [expr {double([$die_box yMax]) / $dbu - $pin_y}] 0 -$clock_pin_buffer_inset]
+set nearest {}
+foreach {distance dx dy} $edges {
+  if { $nearest == {} || $distance < [lindex $nearest 0] } {
+    set nearest [list $distance $dx $dy]
+  }
+}
+set pin_x [expr {$pin_x + [lindex $nearest 1]}]
+set pin_y [expr {$pin_y + [lindex $nearest 2]}]
+
+# At the top the partitions' pins leave the root net for branches of their
+# own, and the root wire ends at the hub where the branches start.
+if { [info exists partition_master] } {
+  source $::env(FLOW_SCRIPTS)/partition_clock.tcl
+  utl::report "[partition_clock::detach [$clock_term getNet]] partition clock pins detached"
+  estimate_parasitics -placement
+}
 
 # Middle of the sinks
 set sink_x 0.0
@@ -37,6 +61,9 @@ foreach iterm $clock_loads {
 }
 set sink_x [expr {$sink_x / $sinks}]
 set sink_y [expr {$sink_y / $sinks}]
+if { [info exists clock_hub] } {
+  lassign $clock_hub sink_x sink_y
+}
 set root_length [expr {abs($sink_x - $pin_x) + abs($sink_y - $pin_y)}]
 
 insert_buffer -net [[$clock_term getNet] getName] -buffer_cell $clock_root_wire_buffer \
@@ -45,11 +72,22 @@ set root_net [[lindex $clock_loads 0] getNet]
 $root_net setSigType CLOCK
 
 # The tree builder puts its own root buffer at the middle of the sinks, so
-# the last repeater stands one spacing short of it.
+# the last repeater stands one spacing short of it. The repeaters follow the
+# wire away from the pin's edge first and then across, which keeps them in
+# the channel at the top, clear of the partitions.
 set repeaters [expr {int(ceil($root_length / $clock_root_wire_length)) - 1}]
+set rise [expr {abs($sink_y - $pin_y)}]
+set step_y [expr {$sink_y >= $pin_y ? 1.0 : -1.0}]
+set step_x [expr {$sink_x >= $pin_x ? 1.0 : -1.0}]
 for { set k 1 } { $k <= $repeaters } { incr k } {
-  set x [expr {$pin_x + ($sink_x - $pin_x) * $k / ($repeaters + 1)}]
-  set y [expr {$pin_y + ($sink_y - $pin_y) * $k / ($repeaters + 1)}]
+  set along [expr {$root_length * $k / ($repeaters + 1)}]
+  if { $along <= $rise } {
+    set x $pin_x
+    set y [expr {$pin_y + $step_y * $along}]
+  } else {
+    set x [expr {$pin_x + $step_x * ($along - $rise)}]
+    set y $sink_y
+  }
   insert_buffer -net [$root_net getName] -buffer_cell $clock_root_wire_buffer \
     -location [list $x $y] -buffer_name clock_root_repeater_$k
   set root_net [[lindex $clock_loads 0] getNet]
@@ -208,6 +246,69 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "$gate_buffers clock gates buffered"
+
+# ------------------------------------------------------------------------------
+# Fanout limit
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves up to 16 loads on the first buffer behind a clock
+# gate, over Liberty's fanout limit of 8. Such a net's loads are split by
+# place into groups, each behind a buffer of its own, so that every load of
+# the net gains the same stage.
+set split_master [[ord::get_db] findMaster $cts_root_buffer]
+set split_nets 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if { [llength $loads] <= $cts_max_fanout } {
+    continue
+  }
+  set groups [expr {int(ceil(double([llength $loads]) / $cts_max_fanout))}]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  set loads [lsort -real -index 0 $loads]
+  for { set k 0 } { $k < $groups } { incr k } {
+    set group [lrange $loads [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach load $group {
+      set x [expr {$x + [lindex $load 0]}]
+      set y [expr {$y + [lindex $load 1]}]
+    }
+    set name "clock_split_${split_nets}_$k"
+    set buffer [odb::dbInst_create $block $split_master $name]
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+  }
+  incr split_nets
+}
+utl::report "$split_nets clock nets split for the fanout limit"
+
+# ------------------------------------------------------------------------------
+# Partition branches
+# ------------------------------------------------------------------------------
+
+if { [info exists partition_master] } {
+  set_propagated_clock [all_clocks]
+  partition_clock::build $root_net {*}$clock_hub
+  partition_clock::balance $root_net
+}
 
 estimate_parasitics -placement
 

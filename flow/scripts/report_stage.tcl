@@ -97,7 +97,7 @@ foreach corner $::env(CORNERS) {
 # Every pin of every clock net, and separately the register clock pins, which
 # carry the tighter leaf budget. The worst of the loaded corners is the slow one.
 foreach pin [all_registers -clock_pins] {
-  set register_clock([get_full_name $pin]) 1
+  set clock_pin_of_register([get_full_name $pin]) 1
 }
 set worst_tree 0.0
 set worst_tree_pin ""
@@ -124,7 +124,7 @@ foreach db_net [$block getNets] {
       set worst_tree $slew
       set worst_tree_pin $name
     }
-    if { [info exists register_clock($name)] && $slew > $worst_leaf } {
+    if { [info exists clock_pin_of_register($name)] && $slew > $worst_leaf } {
       set worst_leaf $slew
       set worst_leaf_pin $name
     }

@@ -187,11 +187,39 @@ proc port_net { name } {
   return $net
 }
 
+# A stitched scan port gets a port buffer like every other port, placed
+# inside the core next to its pin and legalized by detailed placement.
+set port_buffer_master [[ord::get_db] findMaster $scan_port_buffer]
+if { $port_buffer_master == "NULL" } {
+  utl::error FLW 134 "no cell $scan_port_buffer for the scan input buffers"
+}
+set core_box [$block getCoreArea]
+
+proc place_port_buffer { name bterm } {
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xMin], [$::core_box xMin]), [$::core_box xMax] - [$::port_buffer_master getWidth])}]
+  set y [expr {min(max([$box yMin], [$::core_box yMin]), [$::core_box yMax] - [$::port_buffer_master getHeight])}]
+  set buffer [odb::dbInst_create $::block $::port_buffer_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc scan_input_net { index } {
+  set name "$::scan_in_port\[$index\]"
+  set port_net [port_net $name]
+  set buffer [place_port_buffer "scan_in_buffer_$index" [$::block findBTerm $name]]
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $::block "scan_in_buffered_$index"]
+  [$buffer findITerm X] connect $net
+  return $net
+}
+
 set tie_cells [list [lindex $::env(TIELO_CELL_AND_PORT) 0] [lindex $::env(TIEHI_CELL_AND_PORT) 0]]
 set index $scan_port_first
 foreach entry $chains {
   lassign $entry domain chain
-  set net [port_net "$scan_in_port\[$index\]"]
+  set net [scan_input_net $index]
   set position 0
   foreach inst $chain {
     [$inst findITerm SCD] connect $net
@@ -220,7 +248,16 @@ foreach entry $chains {
     set driver [net_driver $tied]
   }
   $sink disconnect
-  $sink connect $net
+  if { $sink == $out_term } {
+    # No port buffer stood behind the tie, so the chain gets one of its own.
+    set out_net [odb::dbNet_create $block "scan_out_buffered_$index"]
+    $out_term connect $out_net
+    set buffer [place_port_buffer "scan_out_buffer_$index" $out_term]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out_net
+  } else {
+    $sink connect $net
+  }
   if { $driver != "NULL" && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0 } {
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $tied

@@ -63,6 +63,7 @@ set grid_pin_layer     TopMetal1
 set scan_chain_count   4
 set scan_in_port       scan_in
 set scan_out_port      scan_out
+set scan_port_buffer   sg13g2_buf_2
 set scan_enable_port   scan_en
 set scan_port_first    0
 set scan_domains       {clk}
@@ -85,6 +86,7 @@ set place_pad_detail   0
 set cts_buffers          {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_root_buffer      sg13g2_buf_8
 set cts_cluster_size     8
+set cts_max_fanout       8
 set cts_cluster_diameter 50
 set cts_buffer_distance  100
 
@@ -102,7 +104,7 @@ set clock_trunk_layers   Metal4-Metal5
 
 set cts_setup_margin     0.2
 set cts_tns_end_percent  100
-set cts_hold_margin      0.05
+set cts_hold_margin      0.1
 
 # A clock gate gets a buffer behind it beyond this many flip-flops or this
 # much wire, to hold the leaf slew to its budget at the slow corner.
@@ -117,7 +119,18 @@ set cts_gate_buffer      sg13g2_buf_4
 # Metal2 is kept clear for pin access, which speeds the detailed router.
 set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set grt_setup_margin      0.0
-set grt_hold_margin       0.05
+set grt_slew_margin       25
+set grt_cap_margin        10
+set grt_hold_margin       0.1
 set antenna_diode         sg13g2_antennanp
 set antenna_iterations    5
 set antenna_ratio_margin  10
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# Plain fill only; the kit has no decap cell that keeps Metal1 clean.
+set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set droute_end_iteration   64
+set antenna_droute_rounds  3

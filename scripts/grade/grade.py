@@ -148,7 +148,11 @@ def grade_tcl(technology):
 
 
 def write_text(path, text):
-    temporary = path.with_name(path.name + '.partial')
+    # An unchanged view is left alone, so that runs reading it meanwhile and
+    # make's dates are undisturbed.
+    if path.exists() and path.read_text(encoding='utf-8') == text:
+        return
+    temporary = path.with_name(f'{path.name}.{os.getpid()}.partial')
     with open(temporary, 'w', encoding='utf-8') as handle:
         handle.write(text)
     temporary.replace(path)

@@ -1,0 +1,214 @@
+# ==============================================================================
+# partition_clock.tcl : clock branches to the partitions, balanced by hand
+# ==============================================================================
+
+# The tree builder reached the partitions' clock pins through its own tree,
+# 2.3 to 2.4 ns late at the slow corner and with 0.77 ns of slew over the last
+# millimetre, and then delayed every register of the top to match. Each
+# partition pin gets a repeated branch from the hub instead, the branches are
+# padded to the slowest, and the registers' tree is padded so that its mean
+# arrival meets the partitions' registers.
+
+namespace eval partition_clock {
+  variable branches {}
+  variable serial 0
+}
+
+# A buffer placed in odb, its input on one net and its output on a new one
+proc partition_clock::buffer { master name x y input_net } {
+  variable serial
+  set inst [odb::dbInst_create $::block $master "${name}_$serial"]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block "${name}_${serial}_net"]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output
+  incr serial
+  return $output
+}
+
+# Partition pins leave the root net before the tree is built.
+proc partition_clock::detach { root_net } {
+  variable branches
+  foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getName] == $::partition_master } {
+      lassign [$iterm getAvgXY] found x y
+      $iterm disconnect
+      lappend branches [list $iterm [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    }
+  }
+  return [llength $branches]
+}
+
+# A branch runs along the hub's channel first when the pin lies beside it,
+# and up the hub's column first otherwise, with a repeater every spacing.
+proc partition_clock::build { hub_net hub_x hub_y } {
+  variable branches
+  set master [[ord::get_db] findMaster $::clock_branch_buffer]
+  set built {}
+  foreach branch $branches {
+    lassign $branch iterm pin_x pin_y
+    set dx [expr {$pin_x - $hub_x}]
+    set dy [expr {$pin_y - $hub_y}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set stages [expr {max(1, int(ceil($length / $::clock_root_wire_length)))}]
+    set along_first [expr {abs($dy) < $::clock_branch_turn ? "x" : "y"}]
+    set net $hub_net
+    set name "partition_clock_[[$iterm getInst] getName]"
+    set first_net ""
+    for { set k 0 } { $k < $stages } { incr k } {
+      set run [expr {$length * $k / $stages}]
+      if { $along_first == "x" } {
+        set first [expr {min($run, abs($dx))}]
+        set x [expr {$hub_x + ($dx >= 0 ? 1 : -1) * $first}]
+        set y [expr {$hub_y + ($dy >= 0 ? 1 : -1) * ($run - $first)}]
+      } else {
+        set first [expr {min($run, abs($dy))}]
+        set y [expr {$hub_y + ($dy >= 0 ? 1 : -1) * $first}]
+        set x [expr {$hub_x + ($dx >= 0 ? 1 : -1) * ($run - $first)}]
+      }
+      set net [buffer $master $name $x $y $net]
+      if { $first_net == "" } {
+        set first_net $net
+      }
+    }
+    $iterm connect $net
+    set first_inst [[lindex [$first_net getITerms] 0] getInst]
+    foreach driver [$first_net getITerms] {
+      if { [$driver isOutputSignal] } {
+        set first_inst [$driver getInst]
+      }
+    }
+    lappend built [list $iterm $name $first_net $first_inst]
+    utl::report [format "%s: branch of %.0f um, %d repeaters" [[$iterm getInst] getName] $length $stages]
+  }
+  set branches $built
+}
+
+# Arrival at the slow corner, midway between early and late, as the port
+# budgets take it
+proc partition_clock::arrivals {} {
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies] $::clock_port]
+  set pins {}
+  set flops {}
+  dict for {pin corners} $latencies {
+    if { ![dict exists $corners slow] } {
+      continue
+    }
+    set value [expr {1e9 * [dict get $corners slow]}]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if { [[$inst getMaster] isBlock] } {
+      dict set pins [$inst getName] $value
+    } else {
+      lappend flops $value
+    }
+  }
+  return [list $pins [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]]
+}
+
+# The partition's mean register latency at the slow corner, from its own
+# global-route report where the flow gives one, else from the settings
+proc partition_clock::partition_latency {} {
+  if { [info exists ::env(PARTITION_CLOCK_REPORT)] && [file exists $::env(PARTITION_CLOCK_REPORT)] } {
+    set report [open $::env(PARTITION_CLOCK_REPORT)]
+    set text [read $report]
+    close $report
+    if { ![regexp {latency +slow: flip-flops [0-9.]+ to [0-9.]+ ns, mean ([0-9.]+)} $text -> mean] } {
+      utl::error FLW 163 "no slow-corner latency in $::env(PARTITION_CLOCK_REPORT)"
+    }
+    utl::report "partition registers at $mean ns from the pin, from $::env(PARTITION_CLOCK_REPORT)"
+    return $mean
+  }
+  utl::report "partition registers at $::partition_clock_latency ns from the pin, from the settings"
+  return $::partition_clock_latency
+}
+
+# One pad buffer beside the loads of the given instances, taking them over;
+# returns the pad. A pad at the hub drove the wire to the registers' tree at
+# 0.82 ns of slew, so it stands at the loads instead.
+proc partition_clock::pad { net name moved } {
+  set master [[ord::get_db] findMaster $::clock_pad_buffer]
+  set loads {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] && [[$iterm getInst] getName] in $moved } {
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + double($load_x) / $::dbu}]
+      set y [expr {$y + double($load_y) / $::dbu}]
+    }
+  }
+  set count [llength $loads]
+  set padded [buffer $master $name [expr {$x / $count}] [expr {$y / $count}] $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $padded
+  }
+  foreach iterm [$padded getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[$iterm getInst] getName]
+    }
+  }
+}
+
+# Branches are padded at the hub up to the slowest. The registers' tree, or
+# else every branch, is padded until the top's register mean lies one
+# partition latency after the branches, within half a pad.
+proc partition_clock::balance { hub_net } {
+  variable branches
+  set latency [partition_latency]
+  set tolerance [expr {$::clock_pad_delay / 2}]
+  set heads {}
+  foreach branch $branches {
+    lassign $branch iterm name first_net first_inst
+    dict set heads [[$iterm getInst] getName] [$first_inst getName]
+  }
+  for { set round 0 } { $round < $::clock_pad_limit } { incr round } {
+    lassign [arrivals] pins flop_mean
+    set slowest [tcl::mathfunc::max {*}[dict values $pins]]
+    set target [expr {$slowest + $latency}]
+    utl::report [format "round %d: branches %s, registers' mean %.3f ns, target %.3f ns" \
+      $round [join [lmap value [dict values $pins] {format %.3f $value}] /] $flop_mean $target]
+
+    # Loads of the hub that are no branch head belong to the registers' tree.
+    set registers {}
+    foreach iterm [$hub_net getITerms] {
+      set inst [[$iterm getInst] getName]
+      if { ![$iterm isOutputSignal] && $inst ni [dict values $heads] } {
+        lappend registers $inst
+      }
+    }
+
+    set padded 0
+    if { $flop_mean < $target - $tolerance } {
+      pad $hub_net register_clock_pad $registers
+      incr padded
+    } elseif { $flop_mean > $target + $tolerance } {
+      dict for {partition head} $heads {
+        dict set heads $partition [pad $hub_net partition_clock_pad [list $head]]
+      }
+      incr padded
+    }
+    dict for {partition head} $heads {
+      if { $slowest - [dict get $pins $partition] > $tolerance } {
+        dict set heads $partition [pad $hub_net partition_clock_pad [list $head]]
+        incr padded
+      }
+    }
+    if { $padded == 0 } {
+      break
+    }
+  }
+  if { $round == $::clock_pad_limit } {
+    utl::error FLW 162 "partition clock branches not balanced after $round rounds"
+  }
+  dict for {inst value} $pins {
+    utl::report [format "%s clock pin at %.3f ns" $inst $value]
+  }
+  utl::report [format "top registers' mean at %.3f ns, %.3f ns after the slowest branch, in %d rounds" \
+    $flop_mean [expr {$flop_mean - $slowest}] $round]
+}
