@@ -1772,6 +1772,7 @@ module nishio_fm_tb;
         run_dark_events(event_count);
         run_bright_events(event_count + 2, 3);
         run_tie_events(event_count + 5, 6);
+        run_edge_events(event_count + 11, 6);
         check_status();
     endtask
 
@@ -2440,6 +2441,200 @@ module nishio_fm_tb;
             write_register(top_address(i), top_case[i]);
     endtask
 
+    // Edge events: one single-point cluster and one flash in every volume,
+    // with every level from 448 to 479, so that each prediction is half an
+    // antilog entry. The counts balance each term, which keeps the sum below
+    // 2^18 where the reported score moves in steps of 256, and a search puts
+    // the sum within 16 of a step. A prediction one unit higher (or lower, in
+    // odd rounds) on any photodetector then moves the reported score. Each
+    // photodetector steps to the next antilog entry every second round.
+    function automatic longint edge_term(input longint pred, input longint count);
+        return 16 * pred - floor_div(count * ln_fixed(pred), 128);
+    endfunction
+
+    task automatic run_edge_events(input int tag_base, input int rounds);
+        int          points_index;
+        int          beats_index;
+        int          light;
+        int          charge;
+        int          voxel;
+        int          residue;
+        int          number;
+        int          direction;
+        int          visibility [0:15];
+        longint      pred   [0:15];
+        longint      counts [0:15];
+        longint      base   [0:15];
+        longint      total;
+        longint      moved;
+        logic [23:0] code;
+        logic [23:0] moved_code;
+        logic [31:0] packed_bytes;
+        logic [191:0] vector;
+        bit          found;
+        int          tries;
+        int          worst_tries;
+        int          first_residue [0:3][0:15];
+        build_tables();
+        write_register(ADDR_DRIFT_SCALE, 32'd0);
+        write_register(ADDR_DRIFT_BASE, 32'd0);
+        for (int v = 0; v < VOLUMES; v++)
+            for (int d = 0; d < 16; d++)
+                first_residue[v][d] = draw(RNG_MAIN, 32);
+        worst_tries = 0;
+        for (int round = 0; round < rounds; round++) begin
+            direction = (round % 2 == 0) ? 1 : -1;
+            expect_clear();
+            points_index = 0;
+            beats_index = 0;
+            for (int v = 0; v < VOLUMES; v++) begin
+                light  = 160 + draw(RNG_MAIN, 64);
+                charge = 150 + draw(RNG_MAIN, 40);
+                write_register(ADDR_LIGHT_YIELD + 16'(v), 32'(light));
+
+                // Levels 448 to 479; an entry whose half lies on a log step
+                // in the round's direction is passed over
+                for (int d = 0; d < 16; d++) begin
+                    residue = (first_residue[v][d] + round / 2) % 32;
+                    for (int step = 0; step < 32; step++) begin
+                        visibility[d] = 448 + residue - light - charge;
+                        pred[d] = increment(charge, visibility[d], light);
+                        if (ln_fixed(pred[d] + direction) == ln_fixed(pred[d]))
+                            break;
+                        residue = (residue + 1) % 32;
+                    end
+                    base[d] = (2048 * pred[d] + ln_fixed(pred[d]) / 2) / ln_fixed(pred[d]);
+                end
+                for (int w = 0; w < 4; w++) begin
+                    for (int k = 0; k < 4; k++)
+                        packed_bytes[8*k +: 8] = 8'(visibility[4 * w + k]);
+                    write_register(ADDR_VIS + 16'(scratch_base[v] + w), packed_bytes);
+                end
+                voxel = (scratch_base[v] - 2048 * v) / 4;
+
+                // Counts near balance, two of them moved until every
+                // prediction is one unit from a step of the reported score
+                found = 1'b0;
+                tries = 0;
+                while (tries < 4000 && !found) begin
+                    tries++;
+                    for (int d = 0; d < 16; d++)
+                        counts[d] = base[d];
+                    if (tries > 1)
+                        for (int n = 0; n < 2; n++)
+                            counts[draw(RNG_MAIN, 16)] += longint'(draw(RNG_MAIN, 9)) - 4;
+                    total = 0;
+                    for (int d = 0; d < 16; d++)
+                        total += edge_term(pred[d], counts[d]);
+                    code = score_code(total);
+                    found = 1'b1;
+                    for (int d = 0; d < 16; d++) begin
+                        moved = total - edge_term(pred[d], counts[d]) + edge_term(pred[d] + direction, counts[d]);
+                        moved_code = score_code(moved);
+                        if (moved_code[23:8] == code[23:8] || counts[d] < 0 || counts[d] > 4095)
+                            found = 1'b0;
+                    end
+                end
+                if (!found)
+                    fail($sformatf("bench: no counts put the edge event of volume %0d on a score step", v));
+                if (tries > worst_tries)
+                    worst_tries = tries;
+
+                number = draw(RNG_MAIN, 32);
+                point_list[points_index] = {2'(v), 1'b0, 5'(number), 8'(charge), 6'(voxel & 63), 3'(voxel >> 6),
+                                            7'(draw(RNG_MAIN, 128))};
+                points_index++;
+                point_list[points_index] = marked_point(v);
+                points_index++;
+
+                for (int d = 0; d < 16; d++)
+                    vector[12*d +: 12] = 12'(counts[d]);
+                flash_list[beats_index] = {draw_word(RNG_JUNK), draw_word(RNG_JUNK)};
+                flash_list[beats_index][63:61] = {2'(v), 1'b0};
+                beats_index++;
+                for (int b = 0; b < 3; b++) begin
+                    flash_list[beats_index] = vector[64*b +: 64];
+                    beats_index++;
+                end
+                flash_list[beats_index] = {draw_word(RNG_JUNK), draw_word(RNG_JUNK)};
+                flash_list[beats_index][63:61] = {2'(v), 1'b1};
+                beats_index++;
+
+                expect_push({2'(v), 1'b0, 5'(number), 3'd0, 5'(tag_base + round), code[23:8]});
+                expect_push({2'(v), 1'b1, 5'd0, 3'd0, 5'(tag_base + round), 16'd1});
+            end
+            point_list_count = points_index;
+            flash_list_count = beats_index;
+            checking = 1'b1;
+            start_points(MODE_LIST, 0);
+            start_flashes(MODE_LIST, 0);
+            wait_results(40000, "edge events", 64);
+        end
+        $display("edge events: %0d pairs, each within one prediction unit of a score step, at most %0d count vectors tried",
+                 rounds * VOLUMES, worst_tries);
+        for (int i = 0; i < 6; i++)
+            write_register(top_address(i), top_case[i]);
+    endtask
+
+    // Latest rising edge of clk
+    real clk_rise_ns = 0.0;
+
+    always @(posedge clk)
+        clk_rise_ns = $realtime;
+
+    // Writes that complete just before rst_n falls. The reset, at its minimum
+    // length, is placed so that rst_n rises 0.35 ns before a clk edge 70.0 to
+    // 70.9 ns after reg_ack rose. The request level of the finished write is
+    // then still high one clk edge before the clk domain leaves reset and low
+    // at the edge where it does, and the write must stay lost. An access that
+    // gives no such edge completes without a reset.
+    task automatic run_acked_write_resets(input int wanted);
+        int          placed;
+        int          attempts;
+        int          accesses_before;
+        logic [31:0] value;
+        real         ack_ns;
+        real         edge_ns;
+        real         length_ns;
+        bit          hit;
+        placed = 0;
+        attempts = 0;
+        length_ns = CORE_RESET_CYCLES * clk_period;
+        while (placed < wanted) begin
+            attempts++;
+            if (attempts > 200)
+                fail($sformatf("bench: %0d writes gave only %0d clk alignments for a reset after reg_ack", attempts - 1, placed));
+            value = 32'(1 + draw(RNG_MAIN, 65535));
+            accesses_before = accesses;
+            hit = 1'b0;
+            fork
+                write_register(ADDR_DRIFT_SCALE, value);
+                begin
+                    wait (accesses > accesses_before);
+                    @(posedge reg_ack);
+                    ack_ns = $realtime;
+                    edge_ns = clk_rise_ns;
+                    while (edge_ns < ack_ns + 70.0)
+                        edge_ns = edge_ns + clk_period;
+                    if (edge_ns <= ack_ns + 70.9) begin
+                        hit = 1'b1;
+                        #(edge_ns - 0.35 - length_ns - $realtime);
+                        begin_core_reset();
+                        #(length_ns);
+                        end_core_reset();
+                    end
+                end
+            join
+            if (hit) begin
+                read_exact(ADDR_DRIFT_SCALE, 32'd0, "DRIFT_SCALE written before rst_n fell");
+                top_alt_valid[0] = 1'b0;
+                placed++;
+            end
+            repeat (draw(RNG_MAIN, 4)) @(negedge reg_clk);
+        end
+        $display("core_reset: %0d writes acknowledged just before rst_n stayed lost, %0d writes tried", placed, attempts);
+    endtask
+
     // ------------------------------------------------------------------------
 
     task automatic test_core_reset();
@@ -2486,6 +2681,7 @@ module nishio_fm_tb;
         start_flashes(MODE_CASE, event_count);
         wait_results(case_timeout(), "traffic after rst_n");
         check_status();
+        run_acked_write_resets(2);
 
         // Reset in each clk cycle of one register access
         read_register(random_known_vis(RNG_MAIN));
