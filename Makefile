@@ -92,7 +92,7 @@ ci-physical: ci-flow check-floorplan
 	$(MAKE) check-scan-cases
 
 ci-early: synth-nishio_fm
-	$(SIGNOFF) run signoff/volume_matcher.toml --early $(BUILD)/volume_matcher/3_2_stitch.odb \
+	$(SIGNOFF) run signoff/volume_matcher.toml --early $(BUILD)/volume_matcher/3_3_resize.odb \
 	  > $(CI_DIR)/early_volume_matcher.log 2>&1 || { tail -40 $(CI_DIR)/early_volume_matcher.log; exit 1; }
 	@tail -1 $(CI_DIR)/early_volume_matcher.log
 	$(SIGNOFF) run signoff/nishio_fm.toml --early $(BUILD)/nishio_fm/1_synth.v \
@@ -474,9 +474,10 @@ $(foreach corner,$(ABSTRACT_CORNERS),$(eval $(call abstract_lib_rules,$(corner))
 # Checks
 # ------------------------------------------------------------------------------
 
-# CI stops after the chains are stitched, so that every scan port is driven.
+# CI stops once the stitched chains and their port buffers are repaired and
+# joined to the supplies.
 .PHONY: ci check
-ci: $(B)/3_2_stitch.odb flow/scripts/ci_checks.tcl
+ci: $(B)/3_3_resize.odb flow/scripts/ci_checks.tcl
 	STAGE_INPUT=$(abspath $<) \
 	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/ci_checks.tcl \
 	  2>&1 | tee $(B)/logs/ci_checks.log
@@ -485,7 +486,7 @@ ci: $(B)/3_2_stitch.odb flow/scripts/ci_checks.tcl
 	@grep -q '^ci checks passed' $(B)/logs/ci_checks.log
 
 # The partition is checked where CI stops, the top once it is legal.
-CHECK_DB       ?= $(if $(filter nishio_fm,$(LEVEL)),$(B)/3_place.odb,$(B)/3_2_stitch.odb)
+CHECK_DB       ?= $(if $(filter nishio_fm,$(LEVEL)),$(B)/3_place.odb,$(B)/3_3_resize.odb)
 CHECK_SETTINGS ?= $(LEVEL_SETTINGS)
 
 check: $(CHECK_DB) $(B)/2_1_floorplan.odb
