@@ -164,11 +164,12 @@ check-reset-x:
 # ------------------------------------------------------------------------------
 
 # The partition is signed off first, since the top's levels check reads its
-# report. Every check runs even when an earlier one fails, and the target
+# report. Each run records its figures in runs/signoff.csv, which is
+# committed after a release run. Every check runs even when an earlier one fails, and the target
 # fails at the end if any did.
 SIGNOFF_DIR  = $(BUILD)/signoff
 SIGNOFF_LOGS = $(SIGNOFF_DIR)/logs
-SIGNOFF_CHECKS = signoff-volume_matcher signoff-nishio_fm flat-timing \
+SIGNOFF_CHECKS = signoff-volume_matcher signoff-nishio_fm flat-timing flat-timing-cases \
                  check-final-floorplan check-final-scan check-reset-x \
                  check-topmetal2 check-clock-trunks
 
@@ -192,7 +193,7 @@ SIGNOFF_LEVELS = signoff-volume_matcher signoff-nishio_fm
 
 $(SIGNOFF_LEVELS): signoff-%: grade
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run signoff/$*.toml > $(SIGNOFF_LOGS)/$*.run.log 2>&1 \
+	$(SIGNOFF) run signoff/$*.toml --record > $(SIGNOFF_LOGS)/$*.run.log 2>&1 \
 	  || { tail -40 $(SIGNOFF_LOGS)/$*.run.log; exit 1; }
 	@grep -E '^SIGNOFF' $(SIGNOFF_LOGS)/$*.run.log
 
@@ -213,6 +214,20 @@ check-clock-trunks:
 check-layout-cases:
 	tests/cases/topmetal2_spacing/run_cases.sh $(BUILD)/layout_checks/topmetal2_spacing_cases
 	tests/cases/clock_trunk/run_cases.sh $(BUILD)/layout_checks/clock_trunk_cases
+
+# Flat timing reads both levels' final netlists and parasitics from their
+# sign-off runs, and must fail on a loaded clock leaf and a delayed clock
+# buffer.
+FLAT_TIMING_DIR = $(BUILD)/flat_timing
+
+.PHONY: flat-timing flat-timing-cases
+flat-timing:
+	scripts/flat_timing/run_flat_timing.sh signoff/nishio_fm.toml $(SIGNOFF_DIR)/nishio_fm \
+	  $(FLAT_TIMING_DIR)/nishio_fm volume_matcher=$(SIGNOFF_DIR)/volume_matcher
+
+flat-timing-cases:
+	tests/cases/flat_timing/run_cases.sh $(FLAT_TIMING_DIR)/nishio_fm $(FLAT_TIMING_DIR)/cases \
+	  signoff/nishio_fm.toml $(SIGNOFF_DIR)/nishio_fm volume_matcher=$(SIGNOFF_DIR)/volume_matcher
 
 check-final-floorplan:
 	$(MAKE) LEVEL=volume_matcher check CHECK_DB=$(BUILD)/volume_matcher/6_final.odb

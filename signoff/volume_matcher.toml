@@ -18,6 +18,15 @@ gds   = "build/volume_matcher/6_final.gds"
 name = "slow_1p08V_125C_eol"
 lib  = ["build/grade/sg13g2_stdcell_slow_1p08V_125C_eol.lib"]
 
+# The typical and fast views are the kit's own, as the flow reads them.
+[[corner]]
+name = "typ_1p20V_25C"
+lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
