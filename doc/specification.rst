@@ -360,8 +360,18 @@ clock transition limit. Leaf nets are budgeted at about 0.23 ns at the aged
 slow corner, because sign-off holds register clock pins to 150 ps at the
 typical corner, so a clock gate that drives more than about five flip-flops
 or 50 um of wire gets a buffer behind it. Skew over every flip-flop of both
-levels must stay within 0.6 ns and insertion delay within 5.1 ns. The clock
-trees have not been built yet.
+levels must stay within 0.6 ns and insertion delay within 5.1 ns.
+
+In the partition a buffer just inside the clock pin and repeaters every
+300 um carry the clock to the middle of the sinks, where the tree starts.
+The SRAM clock pins are taken off the delay chains that the tree builder
+adds to balance them, so the SRAMs are clocked 0.3 to 0.7 ns before the
+mean of the registers at the slow corner, which gives their read paths that
+time. At the top the partition pins leave the tree. The root wire ends at
+the hub, and a repeated branch runs from there to each partition's pin.
+Pads bring the four branches to the slowest, and the top registers' tree to
+one partition latency after them, so that the registers of both levels
+arrive together.
 
 Full scan uses mux-D scan flip-flops with the clock gates held open by
 ``test_mode``. Each partition has four chains balanced to within one
@@ -380,3 +390,12 @@ testbench is written from this specification and the interface document and
 tests each partition where it stands. Its runs and what they cover are listed
 in the review record. The RTL asserts the 25-cycle score latency in every
 run.
+
+9 RTL freeze
+============
+
+The RTL is frozen at commit 6cf12f1. The outlines are fixed with it: the
+partition is 1,802.40 um by 1,126.44 um (2.0303 mm2), and the top is the L of
+section 6.2, 5,487.20 um by 2,452.88 um with the notch from
+(2,743.60 um, 1,226.44 um), 10.0946 mm2. A later RTL change needs a reason
+from a report, a review or a failing test.
