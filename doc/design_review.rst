@@ -73,7 +73,8 @@ The first review found the eight faults below.
      - Each reset synchronizer passes its raw input while ``test_mode`` is 1,
        held by case analysis in ``shift``.
      - ``rtl/common/reset_sync.v`` bypass and the shift-mode case analysis;
-       the scan shift simulation through every chain is not written yet
+       the scan shift simulation through every chain (``make check-scan``,
+       on the final netlists in ``make signoff``)
    * - R6
      - The 2,070-cycle bound had no condition on cluster size.
      - medium
@@ -93,7 +94,9 @@ The first review found the eight faults below.
      - medium
      - Leaf nets budgeted at about 0.23 ns at the aged slow corner; a clock
        gate driving more than five flip-flops or 50 um gets a buffer.
-     - clock slew measurement on the final layout (not run yet)
+     - clock transition at every clock-tree pin in the flat timing check
+       of ``make signoff``; in run R2 sign-off's worst register clock pin
+       was 88 ps at typical
 
 3 Second review
 ===============

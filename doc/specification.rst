@@ -290,8 +290,8 @@ volume swept at 2,048 cycles per event.
 The partition is a 1.6:1 rectangle sized so that its cells and macros fill
 52% of the core at the start of placement. The size is computed by the
 floorplan script from the synthesized netlist. With two likelihood lanes the
-first synthesis gave 26,267 cells, and the partition is 1,802.40 um by
-1,126.44 um (run P2 of the run log).
+synthesis of the frozen RTL the partition is 1,804.80 um by 1,126.44 um
+(run S1 of the run log).
 
 The macros are placed from the data flow. The two visibility macros sit side
 by side on the north edge in R0 with their pins facing south, each above the
@@ -315,21 +315,21 @@ TopMetal1 straps.
 The top is an L with its north-east quarter notched for the flash finder.
 With the partition's width w, its height h and the channel c = 40 um, the die
 is 3w + 2c wide and 2h + 5c tall, and the notch starts at half the width and
-half the height. The table below gives the regions for w = 1,802.40 um and
+half the height. The table below gives the regions for w = 1,804.80 um and
 h = 1,126.44 um, with the origin at the die's south-west corner.
 
 =================================  ====================  ====================  ===========
 Region                             x (um)                y (um)                Orientation
 =================================  ====================  ====================  ===========
-south strip                        0 to 5,487.20         0 to 40
-``u_volume0``                      0 to 1,802.40         40 to 1,166.44        R0
-``u_volume3``                      1,842.40 to 3,644.80  40 to 1,166.44        MY
-``u_volume1``                      3,684.80 to 5,487.20  40 to 1,166.44        MY
-``u_volume2``                      0 to 1,802.40         1,206.44 to 2,332.88  R0
-top region                         1,842.40 to 2,743.60  1,166.44 to 2,452.88
-notch strip                        2,743.60 to 5,487.20  1,166.44 to 1,226.44
-north strip                        0 to 1,842.40         2,332.88 to 2,452.88
-notch                              2,743.60 to 5,487.20  1,226.44 to 2,452.88
+south strip                        0 to 5,494.40         0 to 40
+``u_volume0``                      0 to 1,804.80         40 to 1,166.44        R0
+``u_volume3``                      1,844.80 to 3,649.60  40 to 1,166.44        MY
+``u_volume1``                      3,689.60 to 5,494.40  40 to 1,166.44        MY
+``u_volume2``                      0 to 1,804.80         1,206.44 to 2,332.88  R0
+top region                         1,844.80 to 2,747.20  1,166.44 to 2,452.88
+notch strip                        2,747.20 to 5,494.40  1,166.44 to 1,226.44
+north strip                        0 to 1,844.80         2,332.88 to 2,452.88
+notch                              2,747.20 to 5,494.40  1,226.44 to 2,452.88
 =================================  ====================  ====================  ===========
 
 Every gap between two partitions is 40 um. The die is the L polygon. The
@@ -339,6 +339,9 @@ west end of the north strip, flashes on the notch's west inner edge, match
 results leave down the channel between ``u_volume0`` and ``u_volume3``, and
 the register port down the channel between ``u_volume3`` and ``u_volume1``.
 Top signals use Metal1 to Metal5 in the channels and the top region only.
+The register channel holds no cells above its lowest 150 um, and the clock
+channel holds only buffers, so that the logic behind both ports sits in the
+top region and the channels keep their tracks for the port wires.
 
 The top grid is TopMetal1 straps at a 20 um pitch, so that every channel has
 straps, and TopMetal2 straps 10 um wide at a 130 um pitch, 55 um apart where
@@ -395,7 +398,7 @@ run.
 ============
 
 The RTL is frozen at commit 6cf12f1. The outlines are fixed with it: the
-partition is 1,802.40 um by 1,126.44 um (2.0303 mm2), and the top is the L of
-section 6.2, 5,487.20 um by 2,452.88 um with the notch from
-(2,743.60 um, 1,226.44 um), 10.0946 mm2. A later RTL change needs a reason
+partition is 1,804.80 um by 1,126.44 um (2.0330 mm2), and the top is the L of
+section 6.2, 5,494.40 um by 2,452.88 um with the notch from
+(2,747.20 um, 1,226.44 um), 10.1078 mm2. A later RTL change needs a reason
 from a report, a review or a failing test.

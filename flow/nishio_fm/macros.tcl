@@ -41,4 +41,23 @@ if { $copies != $placed } {
 # The channels hold the top's own cells up to the partition edges.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
+# The global placer filled the two upright channels with the register
+# bridge and the result merge, and their local wires overflowed the
+# channels' global route by 3,819 across gcells that the partitions block.
+# The register channel is closed to cells above its port cluster, so the
+# bridge moves to the top region and the port wires are driven from the
+# ends. The clock channel keeps its root-wire repeaters, so it gets a soft
+# blockage, which keeps the global placer out and lets buffers in.
+set register_column [expr {2.0 * $w + $c}]
+set blockage [odb::dbBlockage_create $block \
+  [expr {round($register_column * $dbu)}] [expr {round(($c + $register_port_band) * $dbu)}] \
+  [expr {round(($register_column + $c) * $dbu)}] [expr {round(($c + $h) * $dbu)}]]
+utl::report [format "register channel closed above %.2f um" [expr {$c + $register_port_band}]]
+
+set blockage [odb::dbBlockage_create $block \
+  [expr {round($w * $dbu)}] [expr {round($c * $dbu)}] \
+  [expr {round(($w + $c) * $dbu)}] [expr {round(($c + $h) * $dbu)}]]
+$blockage setSoft
+utl::report "clock channel under a soft blockage"
+
 write_db $::env(STAGE_OUTPUT)

@@ -26,6 +26,7 @@ set partitions {
   u_volume2       {0 0 1 2} R0
 }
 set macro_halo         0.0
+set register_port_band 150.0
 set row_min_width      14.0
 
 # ------------------------------------------------------------------------------
@@ -97,7 +98,7 @@ set clock_root_wire_buffer sg13g2_buf_16
 # u_volume3 and u_volume2 (w + c/2, h + 3c/2). A branch from it runs to each
 # partition's clock pin with a repeater every root-wire spacing, along the
 # channel when the pin lies within the turn distance of it.
-set clock_hub              {1822.4 1186.4}
+set clock_hub              {1824.8 1186.4}
 set clock_branch_buffer    sg13g2_buf_16
 set clock_branch_turn      100.0
 
