@@ -50,10 +50,15 @@ parasitics) and from the sign-off command's bench runs on the same commit.
 - `constraints/` SDC by level and mode; `scripts/grade/` the long-life grade
   set-up and its check.
 - `flow/` synthesis settings (OpenROAD-flow-scripts) and the project's own
-  Tcl stages from floorplan to placement; `Makefile` runs them.
+  Tcl stages from floorplan to GDS; `Makefile` runs them.
+- `scripts/` the project's own checks: flat timing with skew, insertion and
+  clock slew (`flat_timing/`), TopMetal2 spacing and the clock trunk audit
+  (`layout_checks/`), the scan shift simulation (`scan_shift/`), the
+  four-state reset check (`reset_xcheck/`) and the floorplan check.
 - `signoff/` the sign-off configuration of each level, the locked limits and
   the pending list; `designs/` the design descriptions that it reads.
-- `runs/` the table and records of runs, and layout pictures.
+- `runs/` the table and records of runs, the sign-off record
+  (`signoff.csv`) and layout pictures.
 
 ## Tools
 
@@ -72,19 +77,37 @@ make ci
 
 It runs the grade set-up and its check (which must also fail on the unaged
 case in `tests/cases/grade/`), regenerates the bench cases and compares them
-with the committed ones, runs the model's pytest, runs
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, runs
-the four-state reset check (which must also fail on `tests/cases/reset_xcheck/`
-and on a one-cycle reset), takes
-the partition through global placement and scan stitching with the flow's own
-checks (unconstrained endpoints, constraints that match nothing, macro
-legality, unconnected supplies), runs the floorplan and scan check (which
-must also fail on `tests/cases/floorplan/`), runs `signoff run --early` on
-the placed partition and on the synthesized top, and shifts a pattern through
-every chain of the placed partition (which must also fail on the broken
-chains that `tests/cases/scan_shift/` makes).
+with the committed ones, runs the model's pytest, runs the four-state reset
+check (which must also fail on `tests/cases/reset_xcheck/` and on a one-cycle
+reset), runs the TopMetal2 spacing and clock trunk checks on their generated
+good and bad cases, runs
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, takes
+the partition through placement, scan stitching and repair with the flow's
+own checks (unconstrained endpoints, constraints that match nothing, macro
+legality, unconnected supplies), runs the floorplan check (which must also
+fail on `tests/cases/floorplan/`), runs `signoff run --early` on the placed
+partition and on the synthesized top, and shifts a pattern through every
+chain of the placed partition (which must also fail on the broken chains
+that `tests/cases/scan_shift/` makes). It takes about 15 minutes.
 
-`make place-nishio_fm` builds both levels through placement.
+## Release run
+
+```
+make signoff NUM_CORES=8
+```
+
+It builds both levels to GDS (the partition first, then its timing views
+one corner a session, then the top), runs `signoff run --record` on the
+partition and on the top, and then the project's own checks on the final
+layouts: flat timing over both levels in both modes at the slow, typical and
+fast corners, with the core clock's spread (0.6 ns), insertion delay
+(5.1 ns) and clock transition at every clock-tree pin (0.5 ns), and its bad
+cases; the floorplan check; the scan shift simulation through every chain of
+both final netlists; the four-state reset check; TopMetal2 spacing on both
+GDS; and the clock trunk audit on both final databases. Every check runs, and
+the target fails at the end if any of them failed. Static IR drop is judged
+by the sign-off command against the locked 1% of each level, so the project
+has no check of its own for it.
 
 ## Open items
 
