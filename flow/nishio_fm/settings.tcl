@@ -124,7 +124,11 @@ set cts_gate_buffer      sg13g2_buf_4
 # Global route
 # ------------------------------------------------------------------------------
 
-set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The register port's wires climb a 40 um channel between partitions that
+# block every layer, so the top keeps most of Metal2 and Metal3. With the
+# partition's adjustments of 0.65 and 0.5 the route did not converge; with
+# these it reached no overflow.
+set grt_layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set grt_setup_margin      0.0
 set grt_slew_margin       25
 set grt_cap_margin        10
