@@ -512,8 +512,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Scan inputs and outputs reached from a net through buffers, which the port
-# buffering and the repair may have put into a chain.
+# Scan inputs and outputs reached from a net through buffers and delay
+# cells, which the port buffering and the hold repair may have put into a
+# chain.
 proc chain_loads { net out_term } {
   set found {}
   set reached 0
@@ -531,7 +532,8 @@ proc chain_loads { net out_term } {
       set inst [$iterm getInst]
       if { [[$iterm getMTerm] getName] == "SCD" } {
         lappend found $inst
-      } elseif { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      } elseif { [string match sg13g2_buf_* [[$inst getMaster] getName]]
+                 || [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
         lappend pending [[$inst findITerm X] getNet]
       }
     }
