@@ -264,7 +264,7 @@ endif
 SDC_INPUTS    = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))$(DESIGN_NAME).*.sdc))
 VIEW_INPUTS   = flow/kit.mk $(LEVEL_FLOW)/config.mk $(SDC_INPUTS) $(wildcard $(PARTITION_CLOCK_REPORT)) \
                 $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LEFS)
-CONFIG_INPUTS = $(VIEW_INPUTS) $(LEVEL_FLOW)/settings.tcl flow/scripts/load.tcl
+CONFIG_INPUTS = $(VIEW_INPUTS) $(LEVEL_FLOW)/settings.tcl flow/scripts/load.tcl $(STAGE_HELPERS)
 
 # A stamp holds the digests of a stage's inputs and is rewritten only when they
 # change, so that a fresh checkout with new file dates reruns nothing.

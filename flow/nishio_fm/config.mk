@@ -24,6 +24,10 @@ export FUNC_SDC_FILE ?= $(PROJECT_ROOT)/constraints/nishio_fm.func.sdc
 BUILD_DIR       ?= $(PROJECT_ROOT)/build
 PARTITION_VIEWS  = $(BUILD_DIR)/volume_matcher/abstract
 
+# Scripts that the shared stages source at the top only
+export STAGE_HELPERS = $(PROJECT_ROOT)/flow/scripts/partition_clock.tcl \
+                       $(PROJECT_ROOT)/flow/scripts/partition_diodes.tcl
+
 # The top's clock tree follows the partition's register latency.
 export PARTITION_CLOCK_REPORT = $(BUILD_DIR)/volume_matcher/reports/5_1_grt.rpt
 

@@ -130,6 +130,10 @@ set cts_gate_buffer      sg13g2_buf_4
 # these it reached no overflow.
 set grt_layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set grt_setup_margin      0.0
+# Half a partition, in um, for legalizing buffers that the repairs put
+# inside a partition's outline
+set partition_legal_reach  {1000 700}
+
 # The top drives no SRAM pin, and a slew margin here put wire buffers deep
 # inside the partitions' outlines, beyond the legalizer's reach.
 set grt_slew_margin       0

@@ -6,6 +6,18 @@
 # check cannot see the gates behind its input pins, nor the partition's own
 # drivers behind its outputs. A diode is placed at every partition input pin
 # and beside every top gate that a partition output drives, before the route.
+# The repairs of this stage buffer nets that cross a partition along a
+# straight line, and a buffer deep inside a partition's outline lay beyond
+# the legalizer's default reach (DPL-0036). Every legalization of the stage
+# may move a cell by half a partition.
+rename detailed_placement legalize_within_default
+proc detailed_placement { args } {
+  if { [lsearch $args -max_displacement] < 0 } {
+    lappend args -max_displacement $::partition_legal_reach
+  }
+  legalize_within_default {*}$args
+}
+
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diode_width  [$diode_master getWidth]
 set diode_height [$diode_master getHeight]
