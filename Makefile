@@ -420,14 +420,17 @@ $(FINAL_DB): $(B)/6_final.stamp
 # The platform's stream-out reads the DEF from its results folder, where its
 # layer file finds the LEFs. The platform streams only GDS_FILES, so the
 # macros' layouts are added to it.
+# The top streams the partition's own GDS beside the kit's cells.
+PARTITION_GDS = $(if $(filter nishio_fm,$(LEVEL)),$(BUILD_DIR)/volume_matcher/6_final.gds)
+
 $(B)/6_gds.stamp: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DEF) $(ADDITIONAL_GDS))
+	$(call stamp,$(FINAL_DEF) $(ADDITIONAL_GDS) $(PARTITION_GDS))
 
 $(FINAL_GDS): $(B)/6_gds.stamp
 	@mkdir -p $(ORFS_RESULTS)
 	cp $(FINAL_DEF) $(ORFS_RESULTS)/6_final.def
 	rm -f $(ORFS_RESULTS)/6_final.gds
-	$(ORFS_MAKE) do-gds GDS_FILES="$(GDS_FILES) $(ADDITIONAL_GDS)" \
+	$(ORFS_MAKE) do-gds GDS_FILES="$(GDS_FILES) $(ADDITIONAL_GDS) $(PARTITION_GDS)" \
 	  > $(B)/logs/6_gds.log 2>&1 || { tail -30 $(B)/logs/6_gds.log; exit 1; }
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
