@@ -5,15 +5,17 @@ Nishio-FM run log
 1 Runs
 ======
 
-Each run below was made with ``NUM_CORES=4`` from the RTL and scripts of
-the commit given here: P0, P1, T0 and T1 from the RTL of d179a4f with the
-flow scripts later committed in 5b184be; P2 and T2 from 4cad410 (the top was
-not placed again after 58f0475, which moved its queues into one module
-without changing their logic); C1 and G1 from 289c84f; C2 and G2 from
-a302cd3. Timing is at the aged slow corner with the functional
-constraints, ideal clocks and placement parasitics unless the record says
-otherwise. Overflow is the global placer's final overflow (no global routing
-has been run yet). DRC is not run before routing, and area is the standard
+Runs up to G2 were made with ``NUM_CORES=4`` and later ones with 6 or 8,
+from the RTL and scripts of the commit given here or in their record: P0,
+P1, T0 and T1 from the RTL of d179a4f with the flow scripts later committed
+in 5b184be; P2 and T2 from 4cad410 (the top was not placed again after
+58f0475, which moved its queues into one module without changing their
+logic); C1 and G1 from 289c84f; C2 and G2 from a302cd3. Timing is at the
+aged slow corner with the functional constraints, ideal clocks and placement
+parasitics unless the record says otherwise; for runs that reach sign-off it
+is sign-off's, with extracted parasitics, and hold is the worst corner's.
+Overflow is the global placer's for placement runs and the global route's
+for routed ones. DRC is not run before routing, and area is the standard
 cell area without macros.
 
 .. list-table::
@@ -129,3 +131,63 @@ cell area without macros.
      - not run
      - not read
      - ``c2_root_wire.rst``
+   * - R1
+     - volume_matcher
+     - GDS, sign-off
+     - not read
+     - not read
+     - -0.052 (fast)
+     - 0
+     - not read
+     - not read
+     - ``r1_partition_route.rst``
+   * - R2
+     - volume_matcher
+     - GDS, sign-off
+     - +0.295
+     - 0
+     - +0.045 (slow)
+     - 0
+     - 0
+     - 586,657
+     - ``r1_partition_route.rst``
+   * - C3
+     - nishio_fm
+     - clock tree, repair
+     - -2.783
+     - not read
+     - +0.064 (fast)
+     - not applicable
+     - not run
+     - not read
+     - ``c3_top_clock.rst``
+   * - C4
+     - nishio_fm
+     - clock tree, repair
+     - +0.336
+     - 0
+     - +0.068 (fast)
+     - not applicable
+     - not run
+     - not read
+     - ``c3_top_clock.rst``
+   * - S1
+     - volume_matcher
+     - GDS, sign-off
+     - +0.188
+     - 0
+     - +0.021 (fast)
+     - 0
+     - 0
+     - 593,055
+     - ``s1_release.rst``
+   * - S1
+     - nishio_fm
+     - GDS, sign-off
+     - -0.991
+     - -1.158
+     - +0.028 (fast)
+     - 0
+     - 0
+     - 272,624
+     - ``s1_release.rst``

@@ -65,8 +65,8 @@ sdc  = ["constraints/nishio_fm.shift.sdc"]
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_register_bridge.*request*", "u_register_bridge.*done*", "u_register_bridge.*busy*"]
-reason = "request, done and busy levels of the four-phase bridge, each through bit_sync"
+from   = ["u_register_bridge.*request*", "u_register_bridge.*done*", "u_register_bridge.*idle*"]
+reason = "request, done and idle levels of the four-phase bridge, each through bit_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -10,34 +10,37 @@ in two levels: the top `nishio_fm` (an L outline with its north-east quarter
 notched for the flash finder) and the partition `volume_matcher`, placed four
 times, each with four SRAM macros.
 
-![Placed top level: four partitions and the top region around the notch](runs/pictures/nishio_fm_placed.png)
+![Routed partition volume_matcher, run S1](runs/pictures/volume_matcher_routed.png)
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans and the partition has a clock tree and a global route; detailed
-routing, GDS and the full sign-off runs have not been done yet (see "Open
-items").
+The design is **not signed off**. Both levels are built to GDS by the
+release run S1 (`runs/s1_release.rst`). The partition passes every sign-off
+check but one slew item; the top's and the flat figures, and the open
+items, are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-The figures below come from run P2 of `runs/index.rst` (placement with the
-functional constraints at the aged slow corner, ideal clocks, placement
-parasitics) and from the sign-off command's bench runs on the same commit.
+The figures below come from run S1 (sign-off's, with extracted parasitics)
+unless the source says otherwise. The RTL is frozen at 6cf12f1.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, aged, OCV | 8.695 ns, WNS >= 0 | partition WNS +0.518 ns, top WNS +0.529 ns, TNS 0 | placement, run P2 |
-| Hold at the fast corner | >= 0 | partition -0.132 ns after global route, on the four scan input paths only | run G2 |
-| Sustained rate (`bench_event_cycles`) | <= 2,070 cycles | 2,048 cycles | `signoff run --only bench` |
-| Partition cells (planned 16,500, ceiling 33,000) | | 26,267 synthesized, 32,446 placed (with tie and repair cells) | run P2 |
-| Top cells of its own (planned 12,000, ceiling 24,000) | | 12,183 placed | run P2 |
-| Likelihood lanes | 2, 4 or 8 | 2 (score written 25 cycles after the read) | section 4.4 of the specification |
-| Partition outline | 1.6:1 at 52% | 1,802.40 x 1,126.44 um, 1.6001, 52.01% | floorplan check |
-| Top outline | L, channels of at most 40 um | 5,487.20 x 2,452.88 um, notch from (2,743.60, 1,226.44), channels 40.00 um | floorplan check |
-| Line and branch coverage | >= 90% | 99.6% lines, 99.1% branches | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | both bars pass at both levels; survivors listed below | `signoff run --only mutants` |
-| Clock skew, insertion delay, clock slew | 0.6 ns, 5.1 ns, 0.5 ns | partition only: arrival spread 0.375 ns, insertion 2.61 to 2.98 ns, slew 0.367 ns; top tree not built | run G2 |
-| Static IR drop | 1% per level | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
+| Core clock at slow, 1.08 V, 125 C, aged, OCV | 8.695 ns, WNS >= 0 | partition +0.188 ns; top -0.991 ns on two `mr_ready` paths (open) | S1 |
+| Hold at the fast and typical corners | >= 0 | partition +0.021 ns (fast), +0.090 ns (typical); top +0.028 ns (fast), +0.137 ns (typical) | S1 |
+| Sustained rate (`bench_event_cycles`) | <= 2,070 cycles | 2,048 cycles | S1, bench |
+| Partition cells (planned 16,500, ceiling 33,000) | | 26,688 synthesized, 36,026 placed | S1 |
+| Top cells of its own (planned 12,000, ceiling 24,000) | | 8,878 synthesized, 14,732 placed; 109,671 logic cells over both levels | S1 |
+| Likelihood lanes | 2, 4 or 8 | 2 (score written 25 cycles after the read) | specification 4.4 |
+| Partition outline | 1.6:1 at 52% | 1,804.80 x 1,126.44 um, 1.6022, 52.07% | floorplan check, S1 |
+| Top outline | L, channels of at most 40 um | 5,494.40 x 2,452.88 um, notch from (2,747.20, 1,226.44), channels 40.00 um | floorplan check, S1 |
+| Line and branch coverage | >= 90% | 99.8% lines, 99.2% branches (partition); top 99.9% lines, 99.4% branches | S1 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100%, top 100% and 85% | S1, CI |
+| Clock skew and insertion over both levels | 0.6 ns, 5.1 ns | spread 0.794 ns, latest arrival 5.206 ns at slow (open); 0.431 and 0.327 ns at typical and fast | flat timing, S1 |
+| Clock transition at every clock-tree pin | 0.5 ns | 0.768 ns at the `reg_clk` root at slow (open); 0.444 ns at typical | flat timing, S1 |
+| Static IR drop | 1% per level | partition 0.037%; top 0.170% | S1 |
+| DRC, LVS, antennas | clean | partition clean; top clean (DRC in 1,431 s) | S1 |
+| Slew at SRAM pins | 0.5952 ns (Liberty) | partition 0.696 ns at six pins (open) | S1 |
+| TopMetal2 spacing (TM2.bR) | 5 um | top: no marker among 41 lines wider than 5 um | S1 |
+| Clock trunks on Metal4/Metal5 at double width | every trunk segment | partition 268 of 597 trunk nets with lower-layer runs (open); top 157 of 296 (open) | S1 |
 
 ## Layout
 
@@ -111,25 +114,47 @@ has no check of its own for it.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones:
+Every miss stands in `signoff/pending` with its figure and cause. The main
+ones, from run S1:
 
-- The partition has a clock tree and a global route (runs C2 and G2) with
-  no overflow and an arrival spread of 0.375 ns, but hold misses by up to
-  0.132 ns on the four scan input paths, whose flow budget is the functional
-  one. Detailed routing, the top's tree and routing, GDS, and the sign-off of
-  both levels in every mode and corner have not been run.
-- The partition is 26,267 cells at synthesis against the plan's 16,500, at the
-  smallest accepted lane count. The 16 accumulation lanes alone take about
-  10,800 cells and a likelihood lane about 3,400, against the review's
-  estimates of 590 and 1,480. The whole chip is about 142,000 placed cells
-  against the plan's 78,000. The outlines follow from these sizes.
-- The scan shift check (`make check-scan-volume_matcher`) and the four-state
-  reset check (`make check-reset-x`) run in CI, the first on the placed
-  netlist until a final one exists. Flat timing, skew, clock slew, TopMetal2
-  spacing and the clock trunk audit are not written yet.
-- Mutants that the bench does not catch, though both levels pass the bar:
-  a bit of the antilog table in one lane (seen only through a bright near
-  tie), the lost reset of the bridge's request synchronizer, a flash-index
-  bit at the end of a sweep, an arbiter's address flag, an assignment
-  pipeline valid, and the point store's write enable stuck at 1. Each needs a
-  better test.
+- Core clock over both levels: spread 0.794 ns against 0.6 ns and a latest
+  arrival of 5.206 ns against 5.1 ns at the slow corner. The top's branches
+  to the partition pins were balanced on placement parasitics and arrive
+  0.39 ns apart once routed, on top of the partition's own 0.487 ns spread.
+  Three attempts were made: the tree builder alone (run C3), repeated
+  branches with pads (C4, S1), and clearing the channels, which brought the
+  top's own registers from 0.76 to 0.34 ns of spread. The next fix is to
+  balance the branches on routed parasitics, as an ECO or by setting the
+  clock wire's layer before balancing.
+- Clock transition 0.768 ns at the `reg_clk` tree's root at the slow corner,
+  and three `reg_clk` register pins at 175 ps at typical, because the port
+  drives the register channel without a repeater.
+- Top setup -0.991 ns on the two `mr_ready` paths up the match channel, and
+  slew up to 1.325 ns on 78 pins of port wires in the channels. The channels
+  are closed or soft-blocked to cells, and the repair placed too few
+  repeaters there.
+- Partition slew 0.696 ns at six SRAM data inputs against the macro's
+  0.5952 ns (run R2 of the same flow had none). The fix is a repair ECO on
+  the routed database.
+- Clock trunk audit: 268 of 597 partition and 157 of 296 top trunk nets run
+  on Metal2 or Metal3 for more than one row near their pins, where the
+  detailed router leaves the guides.
+- The floorplan check takes the top's read-data register `reg_rdata[9]`,
+  the end of chain 19, for a synchronizer's first stage.
+- The partition is 26,688 cells at synthesis against the plan's 16,500, at
+  the smallest accepted lane count, and the whole chip about 159,000 placed
+  cells against the plan's 78,000. The outlines follow from these sizes.
+- The register bridge repeats an acknowledged write after a core reset if
+  the host still holds `reg_req` when the core leaves reset, where the
+  interface says such a write is lost. A host that lowers `reg_req` after
+  `reg_ack`, as the bench's does, sees the specified behaviour.
+- Four mutants survive the bench and are argued equivalent: the flash index
+  at the end of a sweep (read only after the next sweep reloads it), the
+  arbiter's address hold (the partition's ready is always high in the cycle
+  after a start), an assignment tag valid (every junk load is followed by the
+  valid read of the same word), and the point store's write enable stuck at
+  1 (every extra write repeats the stored word, and reloads start from index
+  0). A fifth, the sequencer's point index without reset, is read only while
+  a sweep runs.
+- The flat check's bad cases fail as they must on the partition alone; at
+  the top the clean run already fails the items they break.
