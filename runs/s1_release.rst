@@ -135,3 +135,25 @@ outline is 10.108 mm2. The top ended ``SIGNOFF FAIL`` because its pending
 list, written before the run, still held rows for checks that passed; with
 the rows of ``signoff/pending`` now, which list only what failed, its open
 items are ``electrical``, ``slack``, ``clocks`` and ``levels``.
+
+5 Report lines
+==============
+
+From the partition's second sign-off run and the top's run::
+
+    SIGNOFF OPEN volume_matcher (not signed off): 27 passed; open: electrical
+    fail slew/func/slow_1p08V_125C_eol: 6 pins over; worst
+      u_scoring/u_visibility_table/u_west/u_macro/A_DIN[50] 0.6955 ns (at most 0.5952)
+    FAIL  drc          3 of 4 items passed, 1431 s   (top; only a stale pending row)
+    fail setup/func/slow_1p08V_125C_eol: -0.99078 ns (at least 0),
+      mr_ready to u_result_merge/mr_data[30]$_DFFE_PN0P_/D; 2 of 4876 endpoints miss
+    fail slew/func/typ_1p20V_25C: 174.64 ps (at most 150),
+      u_register_bridge/access_address[15]$_DFF_P_/CLK; 3 of 2324 pins over
+
+From the flat run::
+
+    skew/clk/func/slow_1p08V_125C_eol   FAIL  20738 flip-flops at 4.118 to 4.912 ns,
+      mean 4.492, spread 0.794 ns (limit 0.6), insertion 5.206 ns (limit 5.1)
+    clock_slew/func/slow_1p08V_125C_eol FAIL  37082 clock tree pins, worst 0.768 ns
+      at clkbuf_0_reg_clk/A, 3 over 0.5 ns
+    flat_timing: FAIL (5 of 32 items)
