@@ -216,8 +216,9 @@ check-layout-cases:
 	tests/cases/clock_trunk/run_cases.sh $(BUILD)/layout_checks/clock_trunk_cases
 
 # Flat timing reads both levels' final netlists and parasitics from their
-# sign-off runs, and must fail on a loaded clock leaf and a delayed clock
-# buffer.
+# sign-off runs. Its bad cases, a loaded clock leaf and a delayed clock
+# buffer, must each fail an item that the clean run passes, so they are run
+# on the partition alone, whose clean run passes every item.
 FLAT_TIMING_DIR = $(BUILD)/flat_timing
 
 .PHONY: flat-timing flat-timing-cases
@@ -226,8 +227,10 @@ flat-timing:
 	  $(FLAT_TIMING_DIR)/nishio_fm volume_matcher=$(SIGNOFF_DIR)/volume_matcher
 
 flat-timing-cases:
-	tests/cases/flat_timing/run_cases.sh $(FLAT_TIMING_DIR)/nishio_fm $(FLAT_TIMING_DIR)/cases \
-	  signoff/nishio_fm.toml $(SIGNOFF_DIR)/nishio_fm volume_matcher=$(SIGNOFF_DIR)/volume_matcher
+	scripts/flat_timing/run_flat_timing.sh signoff/volume_matcher.toml $(SIGNOFF_DIR)/volume_matcher \
+	  $(FLAT_TIMING_DIR)/volume_matcher
+	tests/cases/flat_timing/run_cases.sh $(FLAT_TIMING_DIR)/volume_matcher $(FLAT_TIMING_DIR)/cases \
+	  signoff/volume_matcher.toml $(SIGNOFF_DIR)/volume_matcher
 
 check-final-floorplan:
 	$(MAKE) LEVEL=volume_matcher check CHECK_DB=$(BUILD)/volume_matcher/6_final.odb

@@ -105,7 +105,7 @@ partition and on the top, and then the project's own checks on the final
 layouts: flat timing over both levels in both modes at the slow, typical and
 fast corners, with the core clock's spread (0.6 ns), insertion delay
 (5.1 ns) and clock transition at every clock-tree pin (0.5 ns), and its bad
-cases; the floorplan check; the scan shift simulation through every chain of
+cases on the partition alone, whose clean run passes; the floorplan check; the scan shift simulation through every chain of
 both final netlists; the four-state reset check; TopMetal2 spacing on both
 GDS; and the clock trunk audit on both final databases. Every check runs, and
 the target fails at the end if any of them failed. Static IR drop is judged
@@ -156,5 +156,3 @@ ones, from run S1:
   1 (every extra write repeats the stored word, and reloads start from index
   0). A fifth, the sequencer's point index without reset, is read only while
   a sweep runs.
-- The flat check's bad cases fail as they must on the partition alone; at
-  the top the clean run already fails the items they break.
