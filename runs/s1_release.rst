@@ -118,7 +118,7 @@ partition branches were balanced on placement parasitics and arrive 0.39 ns
 apart once routed (``u_volume1`` at 1.51 ns, ``u_volume0`` at 1.90 ns), and
 the ``reg_clk`` root is driven over the register channel without a repeater.
 The bad cases of the flat check fail as they must on the partition alone
-(``make flat-timing-cases``, after 6cf5691 moved them there): the loaded
+(``make flat-timing-cases``, which runs them there since the commit after fbdcf14): the loaded
 leaf gives 0.862 ns of clock transition and the delayed buffer a 1.054 ns
 spread. At the top the clean run already fails the items that they break,
 and the case runner there reported that they showed nothing.
