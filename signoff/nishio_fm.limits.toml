@@ -101,3 +101,12 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_event_cycles"
 max    = 2070
+
+# Outline fixed at RTL freeze: the L of 3w + 2c by 2h + 5c around four
+# partitions of 1,804.80 by 1,126.44 um with 40 um channels, its north-east
+# quarter notched. The figure is the die's bounding box, 5,494.40 by
+# 2,452.88 um (13,477,104 um2); the L itself is 10,107,828 um2.
+[[goal]]
+figure = "die_area_um2"
+min    = 13470000
+max    = 13484000

@@ -45,3 +45,10 @@ ir_drop_pct = 1.0
 [routing]
 top_layer        = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline fixed at RTL freeze: 1,804.80 by 1,126.44 um, a 1.6:1 rectangle at
+# 52% starting utilization of the frozen RTL (2,032,999 um2).
+[[goal]]
+figure = "die_area_um2"
+min    = 2032000
+max    = 2034000
