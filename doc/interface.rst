@@ -40,7 +40,7 @@ Reset              Minimum low time    Effect
 ``reg_rst_n``      4 cycles of         The ``reg_clk`` side of the register bridge is cleared and
                    reg_clk (160 ns)    ``reg_ack`` falls. The core side completes the access that it
                                        may hold, and no new access is forwarded until it is seen
-                                       idle.
+                                       idle and ``reg_req`` has been seen low.
 =================  ==================  ==========================================================
 
 A domain is in reset from the second edge of its clock after its reset input
@@ -52,14 +52,22 @@ raised in the first ``reg_clk`` cycle after that completes normally. A request
 that is pending while ``rst_n`` alone is low completes after the core leaves
 reset.
 
+A request that is still held when ``reg_rst_n`` ends is ignored until the host
+lowers ``reg_req``, because it may have been acknowledged before the reset.
+The host therefore lowers ``reg_req`` after a register port reset before it
+raises the next request, as the four-phase handshake requires anyway.
+
 A core reset during a register access restarts that access once the core side
 leaves reset, unless its completion had already reached the ``reg_clk`` side,
 so ``reg_ack`` always rises. A write may then take effect twice, which is
-harmless because every register write stores the same value again. A write to
-a register that the core reset clears (DRIFT_SCALE, DRIFT_BASE, LIGHT_YIELD)
-is lost if it completed before the reset, and software rewrites those
-registers after every core reset. The bridge's margins assume the stated
-clocks: four ``clk`` periods are shorter than one ``reg_clk`` period.
+harmless because every register write stores the same value again. Once
+``reg_ack`` has risen the access is over for the core side, so a core reset
+after it never repeats the access, even while the host still holds
+``reg_req``. A write to a register that the core reset clears (DRIFT_SCALE,
+DRIFT_BASE, LIGHT_YIELD) is therefore lost if it was acknowledged before the
+reset, and software rewrites those registers after every core reset. The
+bridge's margins assume the stated clocks: four ``clk`` periods are shorter
+than one ``reg_clk`` period.
 
 
 3 Top-level ports

@@ -31,7 +31,6 @@ module register_bridge (
     localparam [1:0] PORT_IDLE    = 2'd0;
     localparam [1:0] PORT_REQUEST = 2'd1;
     localparam [1:0] PORT_ACK     = 2'd2;
-    localparam [1:0] PORT_RELEASE = 2'd3;
 
     localparam [1:0] CORE_IDLE    = 2'd0;
     localparam [1:0] CORE_DECODE  = 2'd1;
@@ -73,18 +72,30 @@ module register_bridge (
         .q     (idle_seen)
     );
 
-    wire port_start = (port_state == PORT_IDLE) & request_seen & idle_seen;
+    reg        reset_seen;
+    reg        request_armed;
+
+    wire port_start = (port_state == PORT_IDLE) & request_seen & request_armed & idle_seen;
     wire port_done  = (port_state == PORT_REQUEST) & done_seen;
 
-    // Port state
+    // A request held high through a whole port reset may have been
+    // acknowledged before it, so it is taken only once the host has lowered
+    // it. These registers also sample in reset, since a request seen low at
+    // any edge of the reset is a new one.
+    always @(posedge reg_clk) begin
+        request_seen  <= reg_req;
+        reset_seen    <= ~reg_rst_n;
+        request_armed <= ~reg_req | (request_armed & (reg_rst_n | reset_seen));
+    end
+
+    // Port state. The request level to the core falls with the acknowledge,
+    // so that a core reset after it cannot start the access again.
     always @(posedge reg_clk or negedge reg_rst_n) begin
         if (!reg_rst_n) begin
-            request_seen  <= 1'b0;
             port_state    <= PORT_IDLE;
             cross_request <= 1'b0;
             reg_ack       <= 1'b0;
         end else begin
-            request_seen <= reg_req;
             case (port_state)
                 PORT_IDLE: begin
                     if (port_start) begin
@@ -94,18 +105,13 @@ module register_bridge (
                 end
                 PORT_REQUEST: begin
                     if (done_seen) begin
-                        reg_ack    <= 1'b1;
-                        port_state <= PORT_ACK;
-                    end
-                end
-                PORT_ACK: begin
-                    if (!request_seen) begin
                         cross_request <= 1'b0;
-                        port_state    <= PORT_RELEASE;
+                        reg_ack       <= 1'b1;
+                        port_state    <= PORT_ACK;
                     end
                 end
                 default: begin
-                    if (!done_seen) begin
+                    if (!request_seen & !done_seen) begin
                         reg_ack    <= 1'b0;
                         port_state <= PORT_IDLE;
                     end
