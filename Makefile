@@ -88,6 +88,7 @@ ci-physical: ci-flow check-floorplan
 	    > $(CI_DIR)/floorplan_bad.log 2>&1; then \
 	  echo "ci: the floorplan check passed a wrong orientation"; exit 1; fi
 	@grep -E '^check_floorplan' $(CI_DIR)/floorplan_bad.log
+	$(MAKE) LEVEL=volume_matcher check-sync-case
 	$(MAKE) ci-early
 	$(MAKE) check-scan-cases
 
@@ -510,10 +511,26 @@ ci: $(B)/3_3_resize.odb flow/scripts/ci_checks.tcl
 CHECK_DB       ?= $(if $(filter nishio_fm,$(LEVEL)),$(B)/3_place.odb,$(B)/3_3_resize.odb)
 CHECK_SETTINGS ?= $(LEVEL_SETTINGS)
 
-check: $(CHECK_DB) $(B)/2_1_floorplan.odb
+check: $(CHECK_DB) $(B)/2_1_floorplan.odb $(B)/1_synth.v
 	STAGE_INPUT=$(abspath $(CHECK_DB)) FLOORPLAN_DB=$(abspath $(B)/2_1_floorplan.odb) \
+	SYNTH_NETLIST=$(abspath $(B)/1_synth.v) \
 	CHECK_SETTINGS=$(abspath $(CHECK_SETTINGS)) \
 	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
+
+# The check must fail on a chain that ends on the reset synchronizer's first
+# stage.
+SYNC_CASE_DB = $(B)/cases/chain_on_sync.odb
+
+.PHONY: check-sync-case
+check-sync-case: $(CHECK_DB)
+	@mkdir -p $(B)/cases
+	STAGE_INPUT=$(abspath $(CHECK_DB)) STAGE_OUTPUT=$(abspath $(SYNC_CASE_DB)) \
+	SYNC_FIRST_STAGE='u_reset_sync/stage1_n$$_DFF_P_' \
+	$(OPENROAD) -no_init -exit tests/cases/floorplan/end_chain_on_sync.tcl > $(B)/logs/sync_case.log 2>&1 \
+	  || { tail -20 $(B)/logs/sync_case.log; exit 1; }
+	@if $(MAKE) LEVEL=$(LEVEL) check CHECK_DB=$(SYNC_CASE_DB) > $(B)/logs/sync_case_check.log 2>&1; then \
+	  echo "ci: the floorplan check passed a chain that ends on a synchronizer first stage"; exit 1; fi
+	@grep -E '^FAIL  chain .* ends on ' $(B)/logs/sync_case_check.log
 
 # The chains are shifted in the placed netlist, with cell models from Liberty.
 SCAN_INPUT ?= $(B)/3_place.odb

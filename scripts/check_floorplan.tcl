@@ -11,7 +11,7 @@
 
 # Both levels
 set target_signal_top   Metal5
-set sync_first_names    {stage1 stage1_n}
+set sync_wrappers       {bit_sync reset_sync}
 
 # Partition
 set target_aspect       1.6
@@ -490,19 +490,45 @@ proc clock_domain { inst } {
   return [expr {[lindex $source 0] == "port" ? [lindex $source 1] : "?"}]
 }
 
-# A synchronizer's first stage has a wrapper register name, or takes its data
-# from another clock domain.
+# Synchronizers are the instances of the wrapper modules, found by their
+# module names in the hierarchical netlist, since the flat database keeps only
+# the instance path. A generate scope keeps its dot in the flat names.
+proc sync_wrapper_paths { netlist } {
+  if { ![file isfile $netlist] } {
+    utl::error FLW 191 "no synthesized netlist $netlist to find the synchronizers in"
+  }
+  set paths {}
+  set stream [open $netlist]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^module \\([A-Za-z_0-9]+)\$[^.]+\.(\S+) } $line -> module path]
+         && $module in $::sync_wrappers } {
+      lappend paths [regsub -all {([^\]])\.} $path {\1/}]
+    }
+  }
+  close $stream
+  return $paths
+}
+set sync_paths [sync_wrapper_paths $::env(SYNTH_NETLIST)]
+check { [llength $sync_paths] > 0 } "[llength $sync_paths] synchronizers in the netlist ($sync_paths)"
+
+proc sync_wrapper_of { inst } {
+  foreach path $::sync_paths {
+    if { [string first "$path/" [$inst getName]] == 0 } {
+      return $path
+    }
+  }
+  return ""
+}
+
+# A first stage is a flip-flop of a synchronizer whose data comes from
+# outside that synchronizer.
 proc is_sync_first_stage { inst } {
-  set leaf [lindex [split [$inst getName] /] end]
-  set leaf [lindex [split $leaf \$] 0]
-  if { $leaf in $::sync_first_names } {
-    return 1
+  set wrapper [sync_wrapper_of $inst]
+  if { $wrapper == "" } {
+    return 0
   }
   set source [source_of [[$inst findITerm D] getNet]]
-  if { [lindex $source 0] == "flop" && [clock_domain [lindex $source 1]] != [clock_domain $inst] } {
-    return 1
-  }
-  return 0
+  return [expr {[lindex $source 0] != "flop" || [sync_wrapper_of [lindex $source 1]] != $wrapper}]
 }
 
 set scan_flops 0
