@@ -402,3 +402,11 @@ partition is 1,804.80 um by 1,126.44 um (2.0330 mm2), and the top is the L of
 section 6.2, 5,494.40 um by 2,452.88 um with the notch from
 (2,747.20 um, 1,226.44 um), 10.1078 mm2. A later RTL change needs a reason
 from a report, a review or a failing test.
+
+One change has been made since the freeze, in the register bridge's
+``reg_clk`` side (815d5b0). After a core reset the bridge repeated an
+acknowledged write while the host still held ``reg_req``, where the
+interface document says that such a write is lost. The request level to the
+core side now falls with ``reg_ack``, and a request held high through a
+whole register port reset is taken only once the host has lowered it. The
+partition is unchanged, and the top's outline stays as above.

@@ -20,7 +20,8 @@ items, are listed below and in `signoff/pending`.
 ## Targets and results
 
 The figures below come from run S1 (sign-off's, with extracted parasitics)
-unless the source says otherwise. The RTL is frozen at 6cf12f1.
+unless the source says otherwise. The RTL is frozen at 6cf12f1, with one
+later change in the register bridge (815d5b0, specification section 9).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -139,15 +140,9 @@ ones, from run S1:
 - Clock trunk audit: 268 of 597 partition and 157 of 296 top trunk nets run
   on Metal2 or Metal3 for more than one row near their pins, where the
   detailed router leaves the guides.
-- The floorplan check takes the top's read-data register `reg_rdata[9]`,
-  the end of chain 19, for a synchronizer's first stage.
 - The partition is 26,688 cells at synthesis against the plan's 16,500, at
   the smallest accepted lane count, and the whole chip about 159,000 placed
   cells against the plan's 78,000. The outlines follow from these sizes.
-- The register bridge repeats an acknowledged write after a core reset if
-  the host still holds `reg_req` when the core leaves reset, where the
-  interface says such a write is lost. A host that lowers `reg_req` after
-  `reg_ack`, as the bench's does, sees the specified behaviour.
 - Four mutants survive the bench and are argued equivalent: the flash index
   at the end of a sweep (read only after the next sweep reloads it), the
   arbiter's address hold (the partition's ready is always high in the cycle
