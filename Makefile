@@ -181,11 +181,13 @@ signoff: gds-volume_matcher gds-nishio_fm routed-picture-volume_matcher routed-p
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$check"; \
+	  start=$$(date +%s); \
 	  if $(MAKE) $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
 	    tail -1 $(SIGNOFF_LOGS)/$$check.log; \
 	  else \
 	    tail -5 $(SIGNOFF_LOGS)/$$check.log; failed="$$failed $$check"; \
 	  fi; \
+	  echo "$$check $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOGS)/wall_time.txt; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
@@ -282,12 +284,14 @@ endef
 # $(1) script, $(2) input database or netlist, $(3) output database
 define openroad_stage
 	@mkdir -p $(B)/logs $(B)/reports
+	@echo "$(notdir $(3)) started $$(date +%s)" >> $(B)/logs/stage_times.txt
 	STAGE_INPUT=$(abspath $(2)) STAGE_OUTPUT=$(abspath $(3)).tmp \
 	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit $(1) \
 	  2>&1 | tee $(B)/logs/$(notdir $(3:.odb=.log)) > /dev/null \
 	  || { tail -30 $(B)/logs/$(notdir $(3:.odb=.log)); exit 1; }
 	@if grep '^\[ERROR' $(B)/logs/$(notdir $(3:.odb=.log)); then exit 1; fi
 	mv $(3).tmp $(3)
+	@echo "$(notdir $(3)) ended $$(date +%s)" >> $(B)/logs/stage_times.txt
 endef
 
 # ------------------------------------------------------------------------------
