@@ -21,7 +21,6 @@ module nishio_fm_tb;
     localparam int  ACCESS_REG_CYCLES = 12;
     localparam int  ACCESS_CLK_CYCLES = 60;
     localparam int  CORE_RESET_CYCLES = 8;
-    localparam real CORE_RESET_NS     = 70.0;
     localparam int  REG_RESET_CYCLES  = 4;
 
     localparam logic [15:0] ADDR_ID          = 16'h0000;
@@ -2636,6 +2635,206 @@ module nishio_fm_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Requests held through a reset
+    // ------------------------------------------------------------------------
+
+    localparam int RESET_REG  = 0;
+    localparam int RESET_CORE = 1;
+    localparam int RESET_BOTH = 2;
+
+    int held_acked   = 0;
+    int held_pending = 0;
+
+    function automatic string reset_label(input int kind);
+        if (kind == RESET_REG)
+            return "reg_rst_n";
+        if (kind == RESET_CORE)
+            return "rst_n";
+        return "both resets";
+    endfunction
+
+    // An access raised just after a reset must complete within the stated
+    // bounds, with no allowance for recovery
+    function automatic void check_normal_span(input string what);
+        real span;
+        span = ack_rise_ns - access_start_ns;
+        if (span > ACCESS_REG_CYCLES * REG_PERIOD_NS + 0.001 || span > ACCESS_CLK_CYCLES * clk_period + 0.001)
+            fail($sformatf("%s took %0.1f ns, beyond %0d reg_clk and %0d clk cycles",
+                           what, span, ACCESS_REG_CYCLES, ACCESS_CLK_CYCLES));
+    endfunction
+
+    // A write of DRIFT_SCALE whose reg_req stays high from before the reset
+    // until RECOVERY_REG_CYCLES after it. The reset falls offset clk cycles
+    // after the request rose, before or after reg_ack rose. Once reg_ack has
+    // risen the host moves reg_wdata, so that a forwarded repeat would show.
+    task automatic held_request_reset(input int kind, input int offset, input logic [31:0] earlier,
+                                      input logic [31:0] value);
+        bit          acked;
+        bit          seen;
+        int          count;
+        real         reset_ns;
+        logic [31:0] rdata;
+        bit          done;
+        bit          overlapped;
+        string       what;
+        string       expected;
+
+        if (kind == RESET_REG)
+            write_register(ADDR_DRIFT_SCALE, earlier);
+        if (host_in_use)
+            fail("bench: two register accesses at once");
+        host_in_use = 1'b1;
+
+        // Request
+        @(negedge reg_clk);
+        reg_req   = 1'b1;
+        reg_write = 1'b1;
+        reg_addr  = ADDR_DRIFT_SCALE;
+        reg_wdata = value;
+        access_start_ns = $realtime;
+        accesses++;
+
+        // Reset, with reg_req still high
+        repeat (offset) @(negedge clk);
+        #(joint_phase());
+        acked = reg_ack;
+        if (acked)
+            reg_wdata = value ^ 32'h0000_A5A5;
+        reset_ns = $realtime;
+        what = $sformatf("%s %0d clk cycles into a held write of DRIFT_SCALE (%0s)", reset_label(kind), offset,
+                         acked ? "acknowledged" : "pending");
+        if (kind != RESET_REG)
+            begin_core_reset();
+        if (kind != RESET_CORE) begin
+            reg_rst_n = 1'b0;
+            reset_epoch++;
+            reg_resets++;
+        end
+        fork
+            begin
+                if (kind != RESET_REG) begin
+                    #(core_reset_ns);
+                    end_core_reset();
+                end
+            end
+            begin
+                if (kind != RESET_CORE) begin
+                    #(REG_RESET_CYCLES * REG_PERIOD_NS);
+                    reg_rst_n = 1'b1;
+                    last_reset_end = $realtime;
+                end
+            end
+        join
+
+        // Hold
+        seen = acked;
+        for (count = 0; count < RECOVERY_REG_CYCLES; count++) begin
+            @(negedge reg_clk);
+            if (kind != RESET_CORE && reg_ack)
+                fail($sformatf("%s: reg_ack rose again %0d reg_clk cycles after the reset while reg_req was held",
+                               what, count + 1));
+            if (kind == RESET_CORE && seen && !reg_ack)
+                fail($sformatf("%s: reg_ack fell %0d reg_clk cycles after the reset while reg_req was held",
+                               what, count + 1));
+            seen = seen || reg_ack;
+        end
+        // Until its second reg_clk edge a port reset is not yet seen, so an
+        // access may still complete at the first one
+        if (kind == RESET_CORE && acked && ack_rise_ns > reset_ns)
+            fail($sformatf("%s: reg_ack rose again at %0.1f ns before reg_req fell", what, ack_rise_ns));
+        if (kind != RESET_CORE && ack_rise_ns > last_reset_end)
+            fail($sformatf("%s: reg_ack rose again at %0.1f ns, after reg_rst_n rose and before reg_req fell",
+                           what, ack_rise_ns));
+        if (kind == RESET_CORE && !acked && !reg_ack)
+            fail($sformatf("%s: no reg_ack within %0d reg_clk cycles after the reset", what, RECOVERY_REG_CYCLES));
+
+        // Release
+        reg_req   = 1'b0;
+        reg_write = draw(RNG_JUNK, 2);
+        reg_addr  = draw_word(RNG_JUNK);
+        reg_wdata = draw_word(RNG_JUNK);
+        count = 0;
+        do begin
+            @(negedge reg_clk);
+            count++;
+            if (count > ACK_TIMEOUT_REG_CYCLES)
+                fail($sformatf("%s: reg_ack does not fall", what));
+        end while (reg_ack);
+        host_edge_ns = $realtime;
+        host_in_use = 1'b0;
+
+        // The next access follows reg_req low for one reg_clk cycle. A core
+        // reset in the clk cycle of the request is in effect before any
+        // reg_clk edge can pass the request on, so that write must land after it.
+        reg_access(1'b0, ADDR_DRIFT_SCALE, 32'd0, rdata, done, overlapped);
+        if (!done)
+            fail($sformatf("%s: the read after it was cut", what));
+        case (kind)
+            RESET_REG: begin
+                seen = (rdata === value) || (!acked && rdata === earlier);
+                expected = acked ? $sformatf("%08h", value) : $sformatf("%08h or %08h", value, earlier);
+            end
+            RESET_CORE: begin
+                seen = acked ? (rdata === 32'd0) : (rdata === value || (offset > 0 && rdata === 32'd0));
+                expected = acked ? "0" : (offset > 0) ? $sformatf("%08h or 0", value) : $sformatf("%08h", value);
+            end
+            default: begin
+                seen = (rdata === 32'd0) || (!acked && rdata === value);
+                expected = acked ? "0" : $sformatf("0 or %08h", value);
+            end
+        endcase
+        if (!seen)
+            fail($sformatf("%s: DRIFT_SCALE read %08h after it, expected %s", what, rdata, expected));
+        top_value[0] = rdata;
+        top_alt_valid[0] = 1'b0;
+        if (acked)
+            held_acked++;
+        else
+            held_pending++;
+    endtask
+
+    // Register accesses raised in the first reg_clk cycle after a reset ends
+    task automatic run_first_cycle_accesses(input int kind, input int rounds);
+        string what;
+        for (int n = 0; n < rounds; n++) begin
+            if (kind == RESET_REG) begin
+                @(negedge reg_clk);
+                #(reg_phase());
+                pulse_reg_reset();
+                repeat (2) @(posedge reg_clk);
+                first_access_after_reg_reset(n);
+                what = "the access raised in the first reg_clk cycle after reg_rst_n";
+            end else begin
+                pulse_core_reset();
+                repeat (FIRST_TRANSFER_EDGES - 1) @(posedge clk);
+                read_exact(ADDR_LIGHT_YIELD + 16'(n % 4), 32'd0, "LIGHT_YIELD read in the first reg_clk cycle after rst_n");
+                what = "the access raised in the first reg_clk cycle after rst_n";
+            end
+            check_normal_span(what);
+        end
+        $display("%s: %0d accesses raised in the first reg_clk cycle after %0s", test_name, rounds, reset_label(kind));
+    endtask
+
+    // The reset's assertion is swept over every clk cycle of the held write
+    // and three reg_clk cycles beyond its acknowledge
+    task automatic run_held_request_resets(input int kind);
+        int span_cycles;
+        int steps;
+        held_acked = 0;
+        held_pending = 0;
+        write_register(ADDR_DRIFT_SCALE, 32'h0000_0001);
+        span_cycles = int'($ceil((ack_rise_ns - access_start_ns) / clk_period));
+        steps = span_cycles + int'($ceil(3.0 * REG_PERIOD_NS / clk_period));
+        for (int offset = 0; offset < steps; offset++)
+            held_request_reset(kind, offset, 32'(1 + draw(RNG_MAIN, 32767)), 32'(32768 + draw(RNG_MAIN, 32768)));
+        if (held_acked == 0 || held_pending == 0)
+            fail($sformatf("bench: %s over held writes gave %0d acknowledged and %0d pending cases",
+                           reset_label(kind), held_acked, held_pending));
+        $display("%s: held writes across %0s, %0d acknowledged and %0d pending before the reset",
+                 test_name, reset_label(kind), held_acked, held_pending);
+    endtask
+
+    // ------------------------------------------------------------------------
 
     task automatic test_core_reset();
         longint      wait_cycles;
@@ -2739,6 +2938,13 @@ module nishio_fm_tb;
         check_status();
         $display("core_reset: %0d resets, accesses across a reset took up to %0d reg_clk cycles, first stream word by edge %0d",
                  core_resets, worst_overlap_cycles, first_edge_max);
+
+        // Accesses just after rst_n and requests held through it
+        run_first_cycle_accesses(RESET_CORE, 4);
+        run_held_request_resets(RESET_CORE);
+        run_empty_events(0);
+        load_registers(LOAD_CONSTANTS);
+        check_constants_loaded();
     endtask
 
     // ------------------------------------------------------------------------
@@ -2825,6 +3031,12 @@ module nishio_fm_tb;
         check_constants_loaded();
         $display("reg_reset: %0d resets, %0d accesses cut, accesses after a reset took up to %0d reg_clk cycles",
                  reg_resets, aborted_accesses, worst_recovery_cycles);
+
+        // Accesses just after reg_rst_n and requests held through it
+        run_first_cycle_accesses(RESET_REG, 6);
+        run_held_request_resets(RESET_REG);
+        write_register(ADDR_DRIFT_SCALE, top_case[0]);
+        check_constants_loaded();
     endtask
 
     // ------------------------------------------------------------------------
@@ -2919,6 +3131,12 @@ module nishio_fm_tb;
             end
         end
         $display("both_resets: %0d core and %0d register resets, %0d accesses cut", core_resets, reg_resets, aborted_accesses);
+
+        // Requests held through both resets
+        run_held_request_resets(RESET_BOTH);
+        run_empty_events(0);
+        load_registers(LOAD_CONSTANTS);
+        check_constants_loaded();
     endtask
 
     // ========================================================================
@@ -3009,7 +3227,7 @@ module nishio_fm_tb;
             seed = 1;
         if (!$value$plusargs("period_ns=%f", clk_period))
             clk_period = 8.695;
-        core_reset_ns = (CORE_RESET_CYCLES * clk_period > CORE_RESET_NS) ? CORE_RESET_CYCLES * clk_period : CORE_RESET_NS;
+        core_reset_ns = CORE_RESET_CYCLES * clk_period;
         seed_streams(seed);
 
         case (test_name)
