@@ -2738,10 +2738,11 @@ module nishio_fm_tb;
                                what, count + 1));
             seen = seen || reg_ack;
         end
-        // Until its second reg_clk edge a port reset is not yet seen, so an
-        // access may still complete at the first one
         if (kind == RESET_CORE && acked && ack_rise_ns > reset_ns)
             fail($sformatf("%s: reg_ack rose again at %0.1f ns before reg_req fell", what, ack_rise_ns));
+
+        // Until its second reg_clk edge a port reset is not yet seen, so an
+        // access may still complete at the first one
         if (kind != RESET_CORE && ack_rise_ns > last_reset_end)
             fail($sformatf("%s: reg_ack rose again at %0.1f ns, after reg_rst_n rose and before reg_req fell",
                            what, ack_rise_ns));
