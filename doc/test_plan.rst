@@ -52,9 +52,9 @@ access time                                    12 ``reg_clk`` and 60 ``clk`` cyc
                                                for an access raised within 2 us after a reset or cut by one
 =============================================  ===============================================================
 
-The sixth edge is the first cycle after the whole ``clk`` domain has left
-reset: two synchronizer stages at the top, the register of the partition's
-``rst_n`` pin and the partition's own two stages.
+The bound of six edges allows for the partitions, which take the reset two
+cycles after the top, so a stream port must take a waiting word in the first
+cycle after the whole ``clk`` domain has left reset.
 
 2 Reset lengths and placement
 =============================
@@ -112,8 +112,8 @@ together                        0 to 2 and held writes             staggered by 
 Random start state              the runs with                      every variable without an initializer, in the design
                                 ``+verilator+rand+reset+2``:       and in the bench, starts from a random value of the
                                 ``core_reset`` seed 7,             given seed, and only the power-up reset clears the
-                                ``reg_reset`` seed 8 and           design. Each reset test then runs as from a known
-                                ``both_resets`` seeds 6 and 9      start.
+                                ``reg_reset`` seed 8 and           design.
+                                ``both_resets`` seeds 6 and 9
 ``rst_n`` in each cycle of a    ``test=core_reset``, reset in      assertion swept over every ``clk`` cycle of one
 register access                 each clk cycle                     access and two beyond (53 offsets), rotating a table
                                                                    read, a table write, an ID read and a DRIFT_SCALE
@@ -162,7 +162,7 @@ Reset            Access        Run and test step            Check
                                                             value, so the write is lost and not repeated.
 ``rst_n``        pending       as above                     ``reg_ack`` rises within 24 ``reg_clk`` cycles
                                                             after the reset. DRIFT_SCALE reads the written
-                                                            value.
+                                                            value, or 0 where the paragraph below allows it.
 both together    acknowledged  ``test=both_resets``         ``reg_ack`` stays 0 from the release until
                                (seeds 6, 9), held writes    ``reg_req`` falls. DRIFT_SCALE reads 0.
 both together    pending       as above                     ``reg_ack`` stays 0 from the release until
@@ -183,10 +183,9 @@ act until its second ``reg_clk`` edge, so ``reg_ack`` may still rise at the
 first edge after ``reg_rst_n`` falls. A rise after the release fails the case.
 
 Each sweep gives 13 or 14 acknowledged and 21 or 22 pending cases in every
-run. The register bridge before the change of the interface document's
-section 2 (a request held through a port reset was taken again, and the
-request level to the core side stayed high until ``reg_req`` fell) fails all
-six reset runs: the pending ``reg_rst_n`` and both-reset cases see ``reg_ack``
+run. The register bridge as it stood before commit 815d5b0 (a request held
+through a port reset was taken again, and the request level to the core side
+stayed high until ``reg_req`` fell) fails all six reset runs: the pending ``reg_rst_n`` and both-reset cases see ``reg_ack``
 rise 8 ``reg_clk`` cycles after the release, and the acknowledged ``rst_n``
 case reads the written value back instead of 0. With the sweeps started at
 the acknowledge, an acknowledged ``reg_rst_n`` case sees ``reg_ack`` rise 9
