@@ -62,8 +62,8 @@
       "+test=core_reset +seed=4",
       "+test=reg_reset +seed=5",
       "+test=both_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=core_reset +seed=7",
-      "+test=reg_reset +seed=8",
+      "+test=core_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reg_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=both_resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=edge_cases +seed=10"
     ]
