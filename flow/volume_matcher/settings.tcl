@@ -88,7 +88,11 @@ set cts_root_buffer      sg13g2_buf_8
 set cts_cluster_size     8
 set cts_max_fanout       8
 set cts_cluster_diameter 50
-set cts_buffer_distance  100
+
+# On the trunk layers a buf_8 stage costs about 0.13 ns at the slow corner and
+# 100 um of wire a few ps, so the branches are buffered every 200 um. That took
+# 0.27 ns off the latest register at global route (run C8).
+set cts_buffer_distance  200
 
 # The root wire from the pin cluster to the middle of the sinks gets a buffer
 # just inside the pin and repeaters at this spacing. The tree builder skips a
