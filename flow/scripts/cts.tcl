@@ -316,7 +316,7 @@ utl::report "$split_nets clock nets split for the fanout limit"
 # The tree builder pads the branches in front of the clock gates with delay
 # buffers, but it misjudges them: the gate with the deepest tree of its own
 # got none and came out 0.2 ns early at the slow corner, and the flash count
-# gate got nine and came out 0.33 ns late. Its padding is taken out, except
+# gate got nine and came out 0.32 ns late. Its padding is taken out, except
 # the buffers left in front of the SRAMs, and the branches are padded again
 # from the timed latencies, top-down, each to the latest register.
 proc driver_chain { iterm } {
@@ -391,8 +391,8 @@ utl::report [format "%d delay buffers of the tree builder taken out, %.3f ns eac
 
 # Each pass pads every tree pin and register clock pin by whole buffers,
 # rounded to the nearest, to bring the latest register below it up to the
-# latest one of the first pass. The pads are legalized before each timing, because the
-# spread of a chain over its row moved the latencies by up to 0.1 ns.
+# latest one of the first pass. The pads are legalized before each timing,
+# because spreading a chain over its row moved the latencies by up to 0.1 ns.
 proc clock_latencies {} {
   estimate_parasitics -placement
   set found {}
