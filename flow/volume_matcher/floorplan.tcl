@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan.tcl : partition outline sized from the synthesized area
+# floorplan.tcl : frozen partition outline and its start utilization
 # ==============================================================================
 
 source $::env(FLOW_SCRIPTS)/load.tcl
@@ -40,8 +40,8 @@ utl::report "cells $cell_count, cell area [format %.0f $cell_area] um2, macro ar
 # Outline
 # ------------------------------------------------------------------------------
 
-# Solve (a h - 2 mx)(h - 2 my) = area for the die height h, then round the core
-# to whole sites and rows.
+# The outline is frozen, so the core is the die less its margins, which must
+# come out in whole sites and rows.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if { $site != "NULL" } {
@@ -51,19 +51,14 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-set qa [expr {$aspect_ratio}]
-set qb [expr {-2.0 * ($aspect_ratio * $core_margin_y + $core_margin_x)}]
-set qc [expr {4.0 * $core_margin_x * $core_margin_y - $core_target}]
-set die_height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
-set die_width  [expr {$aspect_ratio * $die_height}]
-
-set sites [expr {round(($die_width - 2.0 * $core_margin_x) / $site_width)}]
-set rows  [expr {round(($die_height - 2.0 * $core_margin_y) / $row_height)}]
-set core_width  [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width   [expr {$core_width + 2.0 * $core_margin_x}]
-set die_height  [expr {$core_height + 2.0 * $core_margin_y}]
+set core_width  [expr {$die_width - 2.0 * $core_margin_x}]
+set core_height [expr {$die_height - 2.0 * $core_margin_y}]
+set sites [expr {$core_width / $site_width}]
+set rows  [expr {$core_height / $row_height}]
+if { abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6 } {
+  utl::error FLW 111 [format "core %.2f x %.2f um is not a whole number of sites and rows" \
+    $core_width $core_height]
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -71,9 +66,13 @@ initialize_floorplan \
                 [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]] \
   -site $site_name
 
-utl::report [format "die %.2f x %.2f um (ratio %.4f), core %.2f x %.2f um, utilization %.2f%%" \
-  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+utl::report [format "die %.2f x %.2f um (ratio %.4f), core %.2f x %.2f um, start utilization %.2f%%" \
+  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $utilization]
+if { abs($utilization - 100.0 * $start_utilization) > 1.0 } {
+  utl::warn FLW 112 [format "start utilization %.2f%% is more than a point from %.0f%%" \
+    $utilization [expr {100.0 * $start_utilization}]]
+}
 
 # ------------------------------------------------------------------------------
 # Tracks and routing layers

@@ -6,6 +6,10 @@
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# The outline is frozen. The ratio and utilization that sized it stay as the
+# figures that the floorplan reports against.
+set die_width          1804.80
+set die_height         1126.44
 set aspect_ratio       1.6
 set start_utilization  0.52
 set core_margin_x      4.80
