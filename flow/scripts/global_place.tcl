@@ -12,6 +12,8 @@ buffer_ports
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left $place_pad_global -pad_right $place_pad_global
 
+source $::env(FLOW_SCRIPTS)/tie_share.tcl
+
 estimate_parasitics -placement
 
 # New buffers join the supply nets by the grid's own connection rules
