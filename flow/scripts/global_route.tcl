@@ -51,9 +51,39 @@ utl::report "after global route"
 report_worst_slack -max
 report_worst_slack -min
 
-# Extracted routes came out up to 21% slower than this estimate at the SRAM
-# inputs, so the repair keeps that much slew in hand.
+# Extracted routes came out up to 21% slower than this estimate on most nets,
+# so the repair keeps that much slew in hand.
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+
+# Long input wires run side by side under a macro's pin edge, where the
+# extracted slew came out up to 2.25 times this estimate. The nets into the
+# macros are repaired again alone, with every other net held, so that each
+# macro pin is kept to its own limit with that much in hand.
+if { [info exists grt_macro_slew_margin] } {
+  array set macro_input {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        set macro_input([[$iterm getNet] getName]) 1
+      }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && ![$net isDoNotTouch] && ![info exists macro_input([$net getName])] } {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  utl::report "macro input nets: [array size macro_input]"
+  repair_design -slew_margin $grt_macro_slew_margin -cap_margin $grt_cap_margin
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
 
 global_route -start_incremental
 detailed_placement

@@ -124,6 +124,7 @@ set cts_gate_buffer      sg13g2_buf_4
 set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set grt_setup_margin      0.0
 set grt_slew_margin       25
+set grt_macro_slew_margin 60
 set grt_cap_margin        10
 set grt_hold_margin       0.1
 set antenna_diode         sg13g2_antennanp
