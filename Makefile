@@ -19,7 +19,7 @@ GRADE_DIR    ?= $(abspath $(BUILD))/grade
 export PROJECT_ROOT GRADE_DIR
 
 STAGES = floorplan macros pins scan grid global stitch resize detail
-ROUTE_STAGES = cts grt route final gds routed-picture
+ROUTE_STAGES = cts grt route eco final gds routed-picture
 
 .PHONY: FORCE
 FORCE:
@@ -403,6 +403,10 @@ $(eval $(call stage_report_rules,5_1_grt,grt))
 
 $(eval $(call stage_rules,route,5_2_route,flow/scripts/detail_route.tcl,$(B)/5_1_grt.odb))
 
+# The ECO repairs what extraction shows over the slew and capacitance limits,
+# and copies the routed database when nothing is.
+$(eval $(call stage_rules,eco,5_3_eco,flow/scripts/eco.tcl,$(B)/5_2_route.odb))
+
 FINAL_DB  = $(B)/6_final.odb
 FINAL_DEF = $(B)/6_final.def
 FINAL_V   = $(B)/6_final.v
@@ -412,13 +416,13 @@ FINAL_GDS = $(B)/6_final.gds
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
-$(B)/6_final.stamp: $(B)/5_2_route.odb FORCE
-	$(call stamp,$(CONFIG_INPUTS) flow/scripts/final.tcl $(B)/5_2_route.odb)
+$(B)/6_final.stamp: $(B)/5_3_eco.odb FORCE
+	$(call stamp,$(CONFIG_INPUTS) flow/scripts/final.tcl $(B)/5_3_eco.odb)
 
 $(FINAL_DB): export DEF_OUTPUT = $(abspath $(FINAL_DEF))
 $(FINAL_DB): export NETLIST_OUTPUT = $(abspath $(FINAL_V))
 $(FINAL_DB): $(B)/6_final.stamp
-	$(call openroad_stage,flow/scripts/final.tcl,$(B)/5_2_route.odb,$@)
+	$(call openroad_stage,flow/scripts/final.tcl,$(B)/5_3_eco.odb,$@)
 
 # The platform's stream-out reads the DEF from its results folder, where its
 # layer file finds the LEFs. The platform streams only GDS_FILES, so the

@@ -1,0 +1,142 @@
+# ==============================================================================
+# eco.tcl : slew and capacitance repair on extracted parasitics
+# ==============================================================================
+
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(GRADE_DIR)/grade.tcl
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_trunk_layers
+
+set reports [file join [file dirname $::env(STAGE_OUTPUT)] reports]
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# The routed nets are extracted with the kit's rules and timed at the slow
+# corner, where the slew and capacitance limits bind.
+define_process_corner -ext_model_index 0 X
+
+proc extract_slow { spef } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef -corner slow $spef
+}
+
+proc electrical_violations { label } {
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  utl::report "$label: $slew slew and $capacitance capacitance violations at the slow corner"
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  return [expr {$slew + $capacitance}]
+}
+
+extract_slow $reports/5_3_eco_before.spef
+if { [electrical_violations "routed database"] == 0 } {
+  utl::report "nothing to repair, so the ECO leaves the routed database as it is"
+  file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+if { ![grt::have_routes] } {
+  utl::error FLW 192 "the routed database has no global routes"
+}
+remove_fillers
+
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+
+# Only new and resized cells are legalized, so the rest keep their routes.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![info exists before($name)] || $before($name) != [[$inst getMaster] getName] } {
+    lappend changed $inst
+  } elseif { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::report "[llength $changed] cells added or resized"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net on a changed cell is routed again from its new guides.
+array set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] || [info exists rerouted([$net getName])] } {
+      continue
+    }
+    set rerouted([$net getName]) 1
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+utl::report "[array size rerouted] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Detailed route, antennas, fill
+# ------------------------------------------------------------------------------
+
+proc route_detail { round } {
+  detailed_route \
+    -output_drc $::reports/5_3_eco_drc_$round.rpt \
+    -droute_end_iter $::droute_end_iteration \
+    -verbose 1
+}
+
+route_detail 0
+
+set round 0
+while { [check_antennas -report_file $reports/5_3_eco_antenna_$round.rpt] > 0 } {
+  incr round
+  if { $round > $antenna_droute_rounds } {
+    utl::error FLW 193 "antenna violations remain after $antenna_droute_rounds rounds"
+  }
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  route_detail $round
+}
+
+filler_placement $fill_cells
+global_connect
+set violations [check_placement -verbose]
+if { $violations > 0 } {
+  utl::error FLW 194 "$violations placement violations after the ECO"
+}
+
+set markers [detailed_route_num_drvs]
+utl::report "detailed route markers: $markers"
+if { $markers > 0 } {
+  write_db [file rootname [file rootname $::env(STAGE_OUTPUT)]]_failed.odb
+  utl::error FLW 195 "$markers routing markers after the ECO"
+}
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+extract_slow $reports/5_3_eco_after.spef
+electrical_violations "after the ECO"
+
+report_design_area
+write_db $::env(STAGE_OUTPUT)
