@@ -20,8 +20,11 @@ file mkdir $reports
 # corner, where the slew and capacitance limits bind.
 define_process_corner -ext_model_index 0 X
 
+# The kit's rules are nominal, and the slow corner takes their capacitance
+# times 1.12 as its maximum.
 proc extract_slow { spef } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $spef
   read_spef -corner slow $spef
 }
@@ -46,7 +49,7 @@ if { [electrical_violations "routed database"] == 0 } {
 # ------------------------------------------------------------------------------
 
 if { ![grt::have_routes] } {
-  utl::error FLW 192 "the routed database has no global routes"
+  utl::error FLW 185 "the routed database has no global routes"
 }
 remove_fillers
 
@@ -76,20 +79,29 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Every net on a changed cell is routed again from its new guides.
+# Every net on a changed cell is routed again from its new guides. The
+# detailed router stops with DRT-1010 on reading its own off-track ends at the
+# macro and port pins, so the nets there are routed again as well.
 array set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net == "NULL" || [$net isSpecial] || [info exists rerouted([$net getName])] } {
-      continue
-    }
-    set rerouted([$net getName]) 1
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
+proc reroute { net } {
+  if { $net == "NULL" || [$net isSpecial] || [info exists ::rerouted([$net getName])] } {
+    return
+  }
+  set ::rerouted([$net getName]) 1
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+foreach inst [$block getInsts] {
+  if { $inst in $changed || [[$inst getMaster] isBlock] } {
+    foreach iterm [$inst getITerms] {
+      reroute [$iterm getNet]
     }
   }
+}
+foreach bterm [$block getBTerms] {
+  reroute [$bterm getNet]
 }
 utl::report "[array size rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
@@ -111,7 +123,7 @@ set round 0
 while { [check_antennas -report_file $reports/5_3_eco_antenna_$round.rpt] > 0 } {
   incr round
   if { $round > $antenna_droute_rounds } {
-    utl::error FLW 193 "antenna violations remain after $antenna_droute_rounds rounds"
+    utl::error FLW 186 "antenna violations remain after $antenna_droute_rounds rounds"
   }
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
   route_detail $round
@@ -121,14 +133,14 @@ filler_placement $fill_cells
 global_connect
 set violations [check_placement -verbose]
 if { $violations > 0 } {
-  utl::error FLW 194 "$violations placement violations after the ECO"
+  utl::error FLW 187 "$violations placement violations after the ECO"
 }
 
 set markers [detailed_route_num_drvs]
 utl::report "detailed route markers: $markers"
 if { $markers > 0 } {
   write_db [file rootname [file rootname $::env(STAGE_OUTPUT)]]_failed.odb
-  utl::error FLW 195 "$markers routing markers after the ECO"
+  utl::error FLW 188 "$markers routing markers after the ECO"
 }
 
 # ------------------------------------------------------------------------------
