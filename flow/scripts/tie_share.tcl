@@ -23,7 +23,7 @@ foreach tie_pair [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] 
   lassign $tie_pair tie_name tie_port
   set tie_master [[ord::get_db] findMaster $tie_name]
   if { $tie_master == "NULL" } {
-    utl::error FLW 121 "no tie cell $tie_name"
+    utl::error FLW 136 "no tie cell $tie_name"
   }
 
   # Loads of single-load ties

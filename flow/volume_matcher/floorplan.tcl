@@ -56,7 +56,7 @@ set core_height [expr {$die_height - 2.0 * $core_margin_y}]
 set sites [expr {$core_width / $site_width}]
 set rows  [expr {$core_height / $row_height}]
 if { abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6 } {
-  utl::error FLW 111 [format "core %.2f x %.2f um is not a whole number of sites and rows" \
+  utl::error FLW 104 [format "core %.2f x %.2f um is not a whole number of sites and rows" \
     $core_width $core_height]
 }
 
@@ -70,7 +70,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 utl::report [format "die %.2f x %.2f um (ratio %.4f), core %.2f x %.2f um, start utilization %.2f%%" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $utilization]
 if { abs($utilization - 100.0 * $start_utilization) > 1.0 } {
-  utl::warn FLW 112 [format "start utilization %.2f%% is more than a point from %.0f%%" \
+  utl::warn FLW 105 [format "start utilization %.2f%% is more than a point from %.0f%%" \
     $utilization [expr {100.0 * $start_utilization}]]
 }
 
