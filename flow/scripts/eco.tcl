@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 
-# Only new and resized cells are legalized, so the rest keep their routes.
+# Only new and resized cells are legalized, so the rest keep their places.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -79,31 +79,19 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Every net on a changed cell is routed again from its new guides. The
-# detailed router stops with DRT-1010 on reading its own off-track ends at the
-# macro and port pins, so the nets there are routed again as well.
-array set rerouted {}
-proc reroute { net } {
-  if { $net == "NULL" || [$net isSpecial] || [info exists ::rerouted([$net getName])] } {
-    return
-  }
-  set ::rerouted([$net getName]) 1
+# Every signal net is routed again from its guides, because the detailed
+# router does not take up its own routes again. With the changed nets alone
+# cleared it stopped with DRT-1010 at off-track macro and port pins, and with
+# those nets cleared too it left shorts on every layer.
+set rerouted 0
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if { $wire != "NULL" } {
+  if { ![$net isSpecial] && $wire != "NULL" } {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-foreach inst [$block getInsts] {
-  if { $inst in $changed || [[$inst getMaster] isBlock] } {
-    foreach iterm [$inst getITerms] {
-      reroute [$iterm getNet]
-    }
-  }
-}
-foreach bterm [$block getBTerms] {
-  reroute [$bterm getNet]
-}
-utl::report "[array size rerouted] nets routed again"
+utl::report "$rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
 # ------------------------------------------------------------------------------
