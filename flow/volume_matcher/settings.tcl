@@ -6,6 +6,10 @@
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# The outline is frozen. The ratio and utilization that sized it stay as the
+# figures that the floorplan reports against.
+set die_width          1804.80
+set die_height         1126.44
 set aspect_ratio       1.6
 set start_utilization  0.52
 set core_margin_x      4.80
@@ -124,6 +128,7 @@ set cts_gate_buffer      sg13g2_buf_4
 set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set grt_setup_margin      0.0
 set grt_slew_margin       25
+set grt_macro_slew_margin 60
 set grt_cap_margin        10
 set grt_hold_margin       0.1
 set antenna_diode         sg13g2_antennanp
