@@ -48,11 +48,24 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row
 # bridge moves to the top region and the port wires are driven from the
 # ends. The clock channel keeps its root-wire repeaters, so it gets a soft
 # blockage, which keeps the global placer out and lets buffers in.
+#
+# The register port's wires still need repeaters up the channel, so a lane in
+# its middle stays open under a soft blockage, where only the repairs and the
+# clock trunk place buffers.
 set register_column [expr {2.0 * $w + $c}]
-set blockage [odb::dbBlockage_create $block \
-  [expr {round($register_column * $dbu)}] [expr {round(($c + $register_port_band) * $dbu)}] \
-  [expr {round(($register_column + $c) * $dbu)}] [expr {round(($c + $h) * $dbu)}]]
-utl::report [format "register channel closed above %.2f um" [expr {$c + $register_port_band}]]
+set lane_west [expr {$register_column + 0.5 * ($c - $repeater_lane_width)}]
+set lane_east [expr {$lane_west + $repeater_lane_width}]
+set band_top  [expr {round(($c + $register_port_band) * $dbu)}]
+set channel_top [expr {round(($c + $h) * $dbu)}]
+foreach {west east} [list $register_column $lane_west $lane_east [expr {$register_column + $c}]] {
+  odb::dbBlockage_create $block [expr {round($west * $dbu)}] $band_top \
+    [expr {round($east * $dbu)}] $channel_top
+}
+set lane [odb::dbBlockage_create $block [expr {round($lane_west * $dbu)}] $band_top \
+  [expr {round($lane_east * $dbu)}] $channel_top]
+$lane setSoft
+utl::report [format "register channel closed above %.2f um but for a lane at %.2f to %.2f um" \
+  [expr {$c + $register_port_band}] $lane_west $lane_east]
 
 set blockage [odb::dbBlockage_create $block \
   [expr {round($w * $dbu)}] [expr {round($c * $dbu)}] \

@@ -69,17 +69,32 @@ place_ports $points left 0.0 [expr {2.0 * $h + 3.5 * $c}]
 # Match results, clock and reset go down the channel between u_volume0 and
 # u_volume3, the test ports just west of it, and the register port down the
 # channel between u_volume3 and u_volume1.
+# The chains of u_volume3 and u_volume1 and the register chain start and end
+# just east of the register port, so that their wires climb the register
+# channel and leave the match channel to the match buffer's bus.
 set junction [ports {clk rst_n mr_*}]
-set test     [ports {scan_* test_mode}]
+set east_test {}
+foreach index $east_scan_chains {
+  lappend east_test "scan_in\[$index\]" "scan_out\[$index\]"
+}
+set test {}
+foreach name [ports {scan_* test_mode}] {
+  if { $name ni $east_test } {
+    lappend test $name
+  }
+}
 set register [ports {reg_*}]
+set step [expr {$pin_spacing_tracks * $ver_pitch}]
 place_ports $junction bottom 0.0 [expr {$w + 0.5 * $c}]
-place_ports $test bottom 0.0 [expr {$w - 2.0 - 0.5 * [llength $test] * $pin_spacing_tracks * $ver_pitch}]
+place_ports $test bottom 0.0 [expr {$w - 2.0 - 0.5 * [llength $test] * $step}]
 place_ports $register bottom 0.0 [expr {2.0 * $w + 1.5 * $c}]
+place_ports $east_test bottom 0.0 \
+  [expr {2.0 * $w + 1.5 * $c + 0.5 * ([llength $register] + [llength $east_test]) * $step + 2.0}]
 
 set others {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if { [$bterm getSigType] ni {POWER GROUND} && $name ni [concat $points $junction $test $register $flashes] } {
+  if { [$bterm getSigType] ni {POWER GROUND} && $name ni [concat $points $junction $test $east_test $register $flashes] } {
     lappend others $name
   }
 }

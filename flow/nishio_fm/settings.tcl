@@ -27,7 +27,13 @@ set partitions {
 }
 set macro_halo         0.0
 set register_port_band 150.0
+set repeater_lane_width 14.4
 set row_min_width      14.0
+
+# Output buffer of the match results, fenced beside its ports
+set match_buffer_cells      {u_result_merge/mr_data* u_result_merge/mr_valid* \
+                             u_result_merge/spare_* u_result_merge/u_spare_gate/*}
+set match_buffer_half_width 200.0
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -36,6 +42,7 @@ set row_min_width      14.0
 set pin_layer_hor      Metal3
 set pin_layer_ver      Metal2
 set pin_spacing_tracks 2
+set east_scan_chains   {4 5 6 7 12 13 14 15 19}
 
 # ------------------------------------------------------------------------------
 # Grid
@@ -91,7 +98,7 @@ set cts_buffer_distance  100
 # own buffer cells drives, so the root wire takes a cell outside its list.
 set clock_port             clk
 set clock_pin_buffer_inset 10.0
-set clock_root_wire_length 300
+set clock_root_wire_length 600
 set clock_root_wire_buffer sg13g2_buf_16
 
 # The root wire ends at the hub where the channels cross, between u_volume0,
@@ -104,10 +111,23 @@ set clock_branch_turn      100.0
 
 # Pads balance the branches and the registers' tree. A partition's registers
 # are clocked this long after its pin at the slow corner, on average (run G2).
+# A pad adds about 0.1 ns on the trunk layers' wire, so the balance takes half
+# of 0.12 ns as its tolerance. At 0.08 the branches overtook each other in
+# turn and never settled.
 set clock_pad_buffer        sg13g2_buf_2
-set clock_pad_delay         0.08
+set clock_pad_delay         0.12
 set clock_pad_limit         80
 set partition_clock_latency 2.82
+
+# The register clock gets a trunk of the same buffers up the register
+# channel's lane.
+set register_clock_port     reg_clk
+
+# Branches are balanced on the trunk layers' wire, and leaf nets wider than
+# the span are split behind buffers of their own.
+set clock_balance_layers    {Metal4 Metal5}
+set clock_leaf_buffer       sg13g2_buf_8
+set clock_leaf_span         250.0
 
 # Trunks above the leaf level route on these layers under the grade's rule.
 set clock_trunk_layers   Metal4-Metal5
@@ -126,9 +146,10 @@ set cts_gate_buffer      sg13g2_buf_4
 
 # The register port's wires climb a 40 um channel between partitions that
 # block every layer, so the top keeps most of Metal2 and Metal3. With the
-# partition's adjustments of 0.65 and 0.5 the route did not converge; with
-# these it reached no overflow.
-set grt_layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+# partition's adjustments of 0.65 and 0.5 the route did not converge. With
+# the match buffer's bus in the match channel, 0.25 on Metal2 and Metal3
+# left its clock leaf without a path there (GRT-0183).
+set grt_layer_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05}
 set grt_setup_margin      0.0
 # Half a partition, in um, for legalizing buffers that the repairs put
 # inside a partition's outline

@@ -11,6 +11,7 @@ buffer_ports
 
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left $place_pad_global -pad_right $place_pad_global
+if { [info exists partition_master] } { source $::env(FLOW_SCRIPTS)/partition_fence.tcl }
 
 estimate_parasitics -placement
 

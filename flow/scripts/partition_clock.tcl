@@ -1,5 +1,5 @@
 # ==============================================================================
-# partition_clock.tcl : clock branches to the partitions, balanced by hand
+# partition_clock.tcl : partition clock branches and the register clock trunk
 # ==============================================================================
 
 # The tree builder reached the partitions' clock pins through its own tree,
@@ -87,6 +87,78 @@ proc partition_clock::build { hub_net hub_x hub_y } {
   set branches $built
 }
 
+# A leaf net spread along a bus (the bridge's access registers over 708 um)
+# reached 175 ps at its clock pins at the typical corner, and the tree builder
+# hung the match buffer's clock gate and a queue's delay buffer, 1.1 mm
+# apart, on one leaf. The loads of such a net are split along the longer side
+# into groups no wider than the span, each behind a buffer of its own, and
+# the net to the new buffers takes the trunk rule with the other trunks.
+proc partition_clock::split_leaves {} {
+  set master [[ord::get_db] findMaster $::clock_leaf_buffer]
+  set span [expr {round($::clock_leaf_span * $::dbu)}]
+  set split 0
+  foreach net [$::block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set loads {}
+    set driver ""
+    set block_load 0
+    set register_load 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+        if { [[[$iterm getInst] getMaster] isBlock] } {
+          set block_load 1
+        } elseif { [[[$iterm getInst] getMaster] isSequential] } {
+          set register_load 1
+        }
+      }
+    }
+
+    # The root wire, the trunks and the branches keep their planned spacing.
+    if { $driver == "" || $block_load || !$register_load || [llength $loads] < 2
+         || [[[$driver getInst] getMaster] getName] in [list $::clock_root_wire_buffer $::clock_branch_buffer] } {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set extent [expr {max($dx, $dy)}]
+    if { $extent <= $span } {
+      continue
+    }
+    set groups [expr {int(ceil(double($extent) / $span))}]
+    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+    set loads [lsort -integer -index $axis $loads]
+    for { set k 0 } { $k * $size < [llength $loads] } { incr k } {
+      set group [lrange $loads [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set name "clock_leaf_split_${split}_$k"
+      set inst [odb::dbInst_create $::block $master $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set leaf [odb::dbNet_create $::block "${name}_net"]
+      $leaf setSigType CLOCK
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $leaf
+    }
+    incr split
+  }
+  utl::report "$split clock leaves split to a span of $::clock_leaf_span um"
+}
+
 # Arrival at the slow corner, midway between early and late, as the port
 # budgets take it
 proc partition_clock::arrivals {} {
@@ -160,7 +232,14 @@ proc partition_clock::pad { net name moved } {
 # partition latency after the branches, within half a pad.
 proc partition_clock::balance { hub_net } {
   variable branches
+  split_leaves
   set latency [partition_latency]
+
+  # Balanced on the default clock wire, the long branch to u_volume1 came out
+  # 0.39 ns early once routed, so the clock wires are estimated from here on
+  # with the trunk layers' resistance and capacitance, as the global route's
+  # parasitics see them.
+  set_wire_rc -clock -layers $::clock_balance_layers
   set tolerance [expr {$::clock_pad_delay / 2}]
   set heads {}
   foreach branch $branches {
@@ -212,3 +291,67 @@ proc partition_clock::balance { hub_net } {
   utl::report [format "top registers' mean at %.3f ns, %.3f ns after the slowest branch, in %d rounds" \
     $flop_mean [expr {$flop_mean - $slowest}] $round]
 }
+
+# ------------------------------------------------------------------------------
+# Register clock trunk
+# ------------------------------------------------------------------------------
+
+# reg_clk enters at the foot of the register channel, over a millimetre from
+# its registers, and the port alone drove that wire to 0.77 ns of slew. A
+# buffer at the pin and repeaters up the channel's repeater lane and along the
+# middle channel reach the middle of its sinks, where the tree builder puts
+# its root. The repeaters are not of the tree builder's cells, so that it
+# keeps the wire.
+set register_term [$block findBTerm $register_clock_port]
+set register_box [[lindex [$register_term getBPins] 0] getBBox]
+set trunk_x [expr {double([$register_box xMin] + [$register_box xMax]) / 2 / $dbu}]
+set trunk_y [expr {double([$register_box yMax]) / $dbu + $clock_pin_buffer_inset}]
+
+set register_loads [[$register_term getNet] getITerms]
+set sink_x 0.0
+set sink_y 0.0
+foreach iterm $register_loads {
+  lassign [$iterm getAvgXY] found x y
+  set sink_x [expr {$sink_x + double($x) / $dbu / [llength $register_loads]}]
+  set sink_y [expr {$sink_y + double($y) / $dbu / [llength $register_loads]}]
+}
+
+# Buffers stand by their lower-left corner, centred on the lane.
+set partition_cell [[ord::get_db] findMaster $partition_master]
+set repeater_width [expr {double([[[ord::get_db] findMaster $clock_root_wire_buffer] getWidth]) / $dbu}]
+set lane_x [expr {2.0 * [$partition_cell getWidth] / $dbu + 1.5 * $channel - $repeater_width / 2.0}]
+set middle_y [expr {double([$partition_cell getHeight]) / $dbu + 1.5 * $channel}]
+set corners [list $trunk_x $trunk_y  $lane_x $trunk_y  $lane_x $middle_y  $sink_x $middle_y]
+set trunk_length 0.0
+set legs {}
+for { set k 0 } { $k + 3 < [llength $corners] } { incr k 2 } {
+  lassign [lrange $corners $k [expr {$k + 3}]] x0 y0 x1 y1
+  set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  lappend legs [list $x0 $y0 $x1 $y1 $trunk_length $leg]
+  set trunk_length [expr {$trunk_length + $leg}]
+}
+
+insert_buffer -net [[$register_term getNet] getName] -buffer_cell $clock_root_wire_buffer \
+  -location [list $trunk_x $trunk_y] -buffer_name register_clock_pin_buffer
+set trunk_net [[lindex $register_loads 0] getNet]
+$trunk_net setSigType CLOCK
+
+set repeaters [expr {int(ceil($trunk_length / $clock_root_wire_length)) - 1}]
+for { set k 1 } { $k <= $repeaters } { incr k } {
+  set along [expr {$trunk_length * $k / ($repeaters + 1)}]
+  foreach leg $legs {
+    lassign $leg x0 y0 x1 y1 start length
+    if { $along <= $start + $length } {
+      set f [expr {$length > 0 ? ($along - $start) / $length : 0.0}]
+      set x [expr {$x0 + $f * ($x1 - $x0)}]
+      set y [expr {$y0 + $f * ($y1 - $y0)}]
+      break
+    }
+  }
+  insert_buffer -net [$trunk_net getName] -buffer_cell $clock_root_wire_buffer \
+    -location [list $x $y] -buffer_name register_clock_repeater_$k
+  set trunk_net [[lindex $register_loads 0] getNet]
+  $trunk_net setSigType CLOCK
+}
+utl::report [format "register clock trunk of %.0f um to (%.0f, %.0f), %d repeaters" \
+  $trunk_length $sink_x $sink_y $repeaters]
