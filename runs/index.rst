@@ -191,3 +191,23 @@ cell area without macros.
      - 0
      - 272,624
      - ``s1_release.rst``
+   * - T3 to T7
+     - nishio_fm
+     - global placement to global route, failed
+     - not read
+     - not read
+     - not read
+     - up to 47 nets over partitions
+     - not run
+     - not read
+     - ``t3_top_closure.rst``
+   * - T8
+     - nishio_fm
+     - detailed route
+     - +0.016 (global route)
+     - 0
+     - +0.100 (fast)
+     - 0
+     - not run
+     - not read
+     - ``t3_top_closure.rst``
