@@ -203,11 +203,11 @@ cell area without macros.
      - ``t3_top_closure.rst``
    * - T8
      - nishio_fm
-     - detailed route
-     - +0.016 (global route)
+     - GDS, sign-off
+     - -0.009
+     - -0.011
+     - -0.025 (fast)
      - 0
-     - +0.100 (fast)
      - 0
-     - not run
      - not read
      - ``t3_top_closure.rst``

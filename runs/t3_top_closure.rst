@@ -139,13 +139,78 @@ register clock pin slew, slow          0.113 ns              0.161 ns
 global route overflow                  0                     0
 =====================================  ====================  ====================
 
-7 Open
+7 Sign-off of T8
+================
+
+``signoff run signoff/nishio_fm.toml`` on the routed T8, with the partition's
+S1 report beside it::
+
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row nishio_fm:clocks: remove the row
+    OPEN  electrical   17 of 19 items passed
+            fail slew/func/slow_1p08V_125C_eol: 37 pins over; worst place6643/A 1.235 ns (at most 1)
+    OPEN  slack        36 of 39 items passed
+            fail setup/func/slow_1p08V_125C_eol: -0.009459 ns (at least 0),
+              mr_ready to u_result_merge/mr_data[2]$_DFFE_PN0P_/D; 3 of 4877 endpoints miss
+            fail hold/func/fast_1p32V_m40C: -0.02458 ns (at least 0),
+              scan_in[4] to u_volume1/scan_in[0]; 2 of 4789 endpoints miss
+
+=====================================  ====================  ====================
+Figure (sign-off)                      S1                    T8
+=====================================  ====================  ====================
+setup WNS, slow, func                  -0.991 ns (2)         -0.009 ns (3)
+hold WNS, fast                         +0.028 ns             -0.025 ns (2)
+slew over 1.0 ns, slow                 78 pins, 1.325 ns     37 pins, 1.235 ns
+register clock pin slew, typical       175 ps (3 pins)       passes 150 ps
+routing markers                        0                     0
+=====================================  ====================  ====================
+
+The ``clocks`` check now passes every item, and fails only on its pending
+row. The slew misses left are on the partitions' result and scan buses
+(``u_volume0/result_data[14]``, ``u_volume1/scan_out[3]``) and on the queue
+words they load, where the global route's repair ran with no slew margin,
+and extraction read up to 24% more. The two hold misses are on chain 4,
+whose port now stands beside the register port: at the fast corner the data
+reaches ``u_volume1/scan_in[0]`` 0.15 ns after the mean register arrival
+through two buffers, and the global route's hold repair, with its 0.1 ns
+margin, had taken the path as met. Why extraction reads it worse was not
+found.
+
+``make flat-timing``'s script on both levels' sign-off folders (the
+partition's from S1) gives the following, from
+``build/flat_timing/nishio_fm/flat_timing.rpt``::
+
+    skew/clk/func/slow_1p08V_125C_eol    PASS  20738 flip-flops at 3.588 to 4.145 ns, mean 3.818,
+      spread 0.557 ns (limit 0.6), insertion 4.391 ns (limit 5.1)
+    clock_slew/func/slow_1p08V_125C_eol  FAIL  37012 clock tree pins, worst 0.514 ns
+      at clkbuf_0_u_register_bridge/access_clk/A, 2 over 0.5 ns
+    hold/func/fast_1p32V_m40C            FAIL  WNS -0.018 ns, 2 failing endpoints,
+      worst scan_in[4] to u_volume1/u_result_mux/result_data[7]$_DFF_PN0_/SCD
+
+=====================================  ====================  ====================
+Item (flat, slow unless named)         S1                    T8
+=====================================  ====================  ====================
+setup, func                            -1.004 ns             +0.043 ns
+hold, fast                             +0.021 ns             -0.018 ns
+core clock spread, slow                0.794 ns              0.557 ns
+core clock insertion (late), slow      5.206 ns              4.391 ns
+spread at typical / fast               0.431 / 0.327 ns      0.344 / 0.280 ns
+insertion at typical / fast            not read              2.627 / 1.816 ns
+reg_clk spread / insertion, slow       not read              0.029 / 1.585 ns
+clock transition, any tree pin, slow   0.768 ns              0.514 ns
+=====================================  ====================  ====================
+
+8 Open
 ======
 
-The 0.544 ns clock slew is on the pad chain of the top's registers: the last
-``sg13g2_buf_2`` pad (``register_clock_pad_9``) drives two delay buffers of
-the tree over 0.162 pF. The first pad, which takes over the registers' part
-of the hub, needs a stronger cell. The branches still arrive 0.12 ns apart
-(``u_volume1`` earliest), and the top's own registers spread 0.44 ns, so the
-flat spread is about 0.66 ns at the slow corner against 0.6 ns. The
-partition buses and long port nets were not moved to Metal4 and Metal5.
+At global route the worst clock slew (0.544 ns) is on the pad chain of the
+top's registers: the last ``sg13g2_buf_2`` pad (``register_clock_pad_9``)
+drives two buffers of the tree over 0.16 pF, so the pad that takes over the
+registers' part of the hub needs a stronger cell. Extracted, the worst is
+0.514 ns at the root of the bridge's gated ``access_clk``. The slew misses on
+the partitions' result and scan buses need the global route's repair to keep
+a margin, which was not tried now that the port buffers stand at their pins.
+The hold miss on chain 4 needs a delay on that port wire. The ``mr_ready``
+paths miss by 9 ps at sign-off (+0.043 ns flat). The partition buses and long
+port nets were not moved to Metal4 and Metal5, and the clock trunk audit was
+not run.
