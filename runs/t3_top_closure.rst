@@ -143,7 +143,10 @@ global route overflow                  0                     0
 ================
 
 ``signoff run signoff/nishio_fm.toml`` on the routed T8, with the partition's
-S1 report beside it::
+S1 report beside it, ended ``SIGNOFF FAIL`` with 26 checks passed. ``drc``
+(1,166 s) and ``lvs`` passed. ``record`` failed because ``runs/signoff.csv``
+still holds the figures of S1, and ``levels`` is open on the partition's S1
+report::
 
     FAIL  clocks       16 of 17 items passed
             fail pending/*: nothing fails under the pending row nishio_fm:clocks: remove the row
