@@ -1,6 +1,6 @@
-==============================================
+========================================================
 T3 to T8: match buffer, port wires and clocks of the top
-==============================================
+========================================================
 
 1 Runs
 ======
