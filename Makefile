@@ -322,13 +322,14 @@ $(B)/1_synth.v: $(B)/1_synth.stamp
 # Floorplan, placement
 # ------------------------------------------------------------------------------
 
-# $(1) stage name, $(2) database written, $(3) script, $(4) stage input
+# $(1) stage name, $(2) database written, $(3) script, $(4) stage input,
+# $(5) scripts that the stage's script sources
 define stage_rules
 .PHONY: $(1)
 $(1): $(B)/$(2).odb
 
 $(B)/$(2).stamp: $(4) FORCE
-	$$(call stamp,$(CONFIG_INPUTS) $(3) $(4))
+	$$(call stamp,$(CONFIG_INPUTS) $(3) $(5) $(4))
 
 $(B)/$(2).odb: $(B)/$(2).stamp
 	$$(call openroad_stage,$(3),$(4),$$@)
@@ -339,7 +340,7 @@ $(eval $(call stage_rules,macros,2_2_macros,$(LEVEL_FLOW)/macros.tcl,$(B)/2_1_fl
 $(eval $(call stage_rules,pins,2_3_pins,$(LEVEL_FLOW)/pins.tcl,$(B)/2_2_macros.odb))
 $(eval $(call stage_rules,scan,2_4_scan,flow/scripts/scan_replace.tcl,$(B)/2_3_pins.odb))
 $(eval $(call stage_rules,grid,2_5_grid,$(LEVEL_FLOW)/grid.tcl,$(B)/2_4_scan.odb))
-$(eval $(call stage_rules,global,3_1_global,flow/scripts/global_place.tcl,$(B)/2_5_grid.odb))
+$(eval $(call stage_rules,global,3_1_global,flow/scripts/global_place.tcl,$(B)/2_5_grid.odb,flow/scripts/tie_share.tcl))
 $(eval $(call stage_rules,stitch,3_2_stitch,flow/scripts/scan_stitch.tcl,$(B)/3_1_global.odb))
 $(eval $(call stage_rules,resize,3_3_resize,flow/scripts/resize.tcl,$(B)/3_2_stitch.odb))
 $(eval $(call stage_rules,detail,3_4_detail,flow/scripts/detail_place.tcl,$(B)/3_3_resize.odb))
@@ -381,7 +382,7 @@ $(PICTURE): $(B)/3_place_picture.stamp
 # Clock tree, global route
 # ------------------------------------------------------------------------------
 
-$(eval $(call stage_rules,cts,4_1_cts,flow/scripts/cts.tcl,$(B)/3_place.odb))
+$(eval $(call stage_rules,cts,4_1_cts,flow/scripts/cts.tcl,$(B)/3_place.odb,flow/scripts/clock_padding.tcl))
 $(eval $(call stage_rules,grt,5_1_grt,flow/scripts/global_route.tcl,$(B)/4_1_cts.odb))
 
 # Each stage is reported at its corners from its own database, and a routed

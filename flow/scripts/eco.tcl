@@ -38,7 +38,8 @@ proc electrical_violations { label } {
 }
 
 extract_slow $reports/5_3_eco_before.spef
-if { [electrical_violations "routed database"] == 0 } {
+set violations_before [electrical_violations "routed database"]
+if { $violations_before == 0 } {
   utl::report "nothing to repair, so the ECO leaves the routed database as it is"
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
   exit
@@ -124,19 +125,22 @@ if { $violations > 0 } {
   utl::error FLW 187 "$violations placement violations after the ECO"
 }
 
+# An ECO that leaves markers or no fewer violations is set aside, and the
+# routed database goes on unchanged, so that sign-off judges the better one.
 set markers [detailed_route_num_drvs]
 utl::report "detailed route markers: $markers"
-if { $markers > 0 } {
-  write_db [file rootname [file rootname $::env(STAGE_OUTPUT)]]_failed.odb
-  utl::error FLW 188 "$markers routing markers after the ECO"
+set violations_after 0
+if { $markers == 0 } {
+  extract_slow $reports/5_3_eco_after.spef
+  set violations_after [electrical_violations "after the ECO"]
 }
-
-# ------------------------------------------------------------------------------
-# Result
-# ------------------------------------------------------------------------------
-
-extract_slow $reports/5_3_eco_after.spef
-electrical_violations "after the ECO"
+if { $markers > 0 || $violations_after >= $violations_before } {
+  write_db [file rootname [file rootname $::env(STAGE_OUTPUT)]]_rejected.odb
+  utl::warn FLW 188 "ECO rejected ($markers markers, $violations_after violations against\
+    $violations_before before), so the routed database goes on unchanged"
+  file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+  exit
+}
 
 report_design_area
 write_db $::env(STAGE_OUTPUT)

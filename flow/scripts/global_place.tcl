@@ -11,7 +11,11 @@ buffer_ports
 
 global_placement -density $place_density -timing_driven -routability_driven \
   -pad_left $place_pad_global -pad_right $place_pad_global
-if { [info exists partition_master] } { source $::env(FLOW_SCRIPTS)/partition_fence.tcl }
+
+# The top fences its match buffer beside the mr_ ports
+if { [info exists partition_master] } {
+  source $::env(FLOW_SCRIPTS)/partition_fence.tcl
+}
 
 source $::env(FLOW_SCRIPTS)/tie_share.tcl
 
