@@ -294,6 +294,20 @@ so that the trunk's vias down to the leaves stay legal. The SRAM pins keep
 their own, tighter maximum transition from Liberty (0.5952 ns at the slow
 corner and 0.38 ns at the fast one), which binds ahead of the grade's limit.
 
+The clock trunk audit (``scripts/layout_checks/clock_trunk_audit.tcl``)
+holds the routed trunks to the rule. A trunk is a clock net that reaches no
+register clock pin, which is the same test that gives a net the rule in the
+clock tree stage, and a net that reaches one is a leaf and is not audited.
+Every routed segment of a trunk on Metal4 or Metal5 is a trunk segment. It
+must be at least twice the layer's minimum width, and the net must carry a
+non-default rule of at least twice the minimum width and spacing on both
+layers. Segments on Metal1 to Metal3 that are joined by vias below Metal4
+form a run. A run is allowed only as a stub that reaches exactly one pin of
+the net, at a point inside the pin's shape, and is no longer than one row
+(3.78 um). A run between two pins, a run that reaches no pin, a longer stub,
+any segment above Metal5, and a trunk without a wire or without a rule each
+fail the net.
+
 5.3 Grade check
 ---------------
 
