@@ -287,11 +287,12 @@ volume swept at 2,048 cycles per event.
 6.1 Partition
 -------------
 
-The partition is a 1.6:1 rectangle sized so that its cells and macros fill
-52% of the core at the start of placement. The size is computed by the
-floorplan script from the synthesized netlist. With two likelihood lanes the
-synthesis of the frozen RTL the partition is 1,804.80 um by 1,126.44 um
-(run S1 of the run log).
+The partition is a 1.6:1 rectangle sized so that the cells and macros of the
+frozen RTL's synthesis fill 52% of the core at the start of placement
+(run S1 of the run log). The outline is fixed at 1,804.80 um by 1,126.44 um,
+and the floorplan script takes it from the settings and reports the start
+utilization, so that a change in the cell count, such as the shared tie
+cells, does not move it.
 
 The macros are placed from the data flow. The two visibility macros sit side
 by side on the north edge in R0 with their pins facing south, each above the
