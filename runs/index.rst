@@ -191,6 +191,26 @@ cell area without macros.
      - 0
      - 272,624
      - ``s1_release.rst``
+   * - C5 to C8, R3, R4
+     - volume_matcher
+     - global route (C8); routed, sign-off timing only (R4)
+     - +0.218 (C8), +0.325 (R4)
+     - 0
+     - +0.084 (C8), +0.026 (R4, fast)
+     - 0
+     - 0 markers, DRC not run
+     - not read
+     - ``c5_clock_padding.rst``
+   * - E1
+     - volume_matcher
+     - GDS, sign-off
+     - +0.152
+     - 0
+     - +0.045 (fast)
+     - 0
+     - 0
+     - 574,096
+     - ``e1_partition_repair.rst``
    * - T3 to T7
      - nishio_fm
      - global placement to global route, failed
