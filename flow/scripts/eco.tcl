@@ -34,11 +34,14 @@ proc electrical_violations { label } {
   set capacitance [sta::max_capacitance_violation_count]
   utl::report "$label: $slew slew and $capacitance capacitance violations at the slow corner"
   report_check_types -max_slew -max_capacitance -violators -digits 3
+  set ::worst_slew_slack [sta::max_slew_check_slack]
+  utl::report [format "%s: worst slew slack %.3f ns" $label [expr {1e9 * $::worst_slew_slack}]]
   return [expr {$slew + $capacitance}]
 }
 
 extract_slow $reports/5_3_eco_before.spef
 set violations_before [electrical_violations "routed database"]
+set worst_before $worst_slew_slack
 if { $violations_before == 0 } {
   utl::report "nothing to repair, so the ECO leaves the routed database as it is"
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
@@ -125,19 +128,25 @@ if { $violations > 0 } {
   utl::error FLW 187 "$violations placement violations after the ECO"
 }
 
-# An ECO that leaves markers or no fewer violations is set aside, and the
-# routed database goes on unchanged, so that sign-off judges the better one.
+# An ECO that leaves markers, no fewer violations or a worse slew is set
+# aside, and the routed database goes on unchanged. At the top, repair buffers
+# in the blocked channels were legalized far from their nets, and one ECO
+# that halved the count left 3.56 ns where the worst had been 1.41 ns.
 set markers [detailed_route_num_drvs]
 utl::report "detailed route markers: $markers"
 set violations_after 0
+set worst_after $worst_before
 if { $markers == 0 } {
   extract_slow $reports/5_3_eco_after.spef
   set violations_after [electrical_violations "after the ECO"]
+  set worst_after $worst_slew_slack
 }
-if { $markers > 0 || $violations_after >= $violations_before } {
+if { $markers > 0 || $violations_after >= $violations_before || $worst_after < $worst_before } {
   write_db [file rootname [file rootname $::env(STAGE_OUTPUT)]]_rejected.odb
-  utl::warn FLW 188 "ECO rejected ($markers markers, $violations_after violations against\
-    $violations_before before), so the routed database goes on unchanged"
+  utl::warn FLW 188 [format "ECO rejected (%d markers, %d violations against %d before,\
+    worst slew slack %.3f ns against %.3f ns), so the routed database goes on unchanged" \
+    $markers $violations_after $violations_before [expr {1e9 * $worst_after}] \
+    [expr {1e9 * $worst_before}]]
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
   exit
 }
