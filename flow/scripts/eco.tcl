@@ -35,7 +35,7 @@ proc electrical_violations { label } {
   utl::report "$label: $slew slew and $capacitance capacitance violations at the slow corner"
   report_check_types -max_slew -max_capacitance -violators -digits 3
   set ::worst_slew_slack [sta::max_slew_check_slack]
-  utl::report [format "%s: worst slew slack %.3f ns" $label [expr {1e9 * $::worst_slew_slack}]]
+  utl::report [format "%s: worst slew slack %.3f ns" $label $::worst_slew_slack]
   return [expr {$slew + $capacitance}]
 }
 
@@ -145,8 +145,7 @@ if { $markers > 0 || $violations_after >= $violations_before || $worst_after < $
   write_db [file rootname [file rootname $::env(STAGE_OUTPUT)]]_rejected.odb
   utl::warn FLW 188 [format "ECO rejected (%d markers, %d violations against %d before,\
     worst slew slack %.3f ns against %.3f ns), so the routed database goes on unchanged" \
-    $markers $violations_after $violations_before [expr {1e9 * $worst_after}] \
-    [expr {1e9 * $worst_before}]]
+    $markers $violations_after $violations_before $worst_after $worst_before]
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
   exit
 }
