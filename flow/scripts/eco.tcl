@@ -45,6 +45,7 @@ set worst_before $worst_slew_slack
 if { $violations_before == 0 } {
   utl::report "nothing to repair, so the ECO leaves the routed database as it is"
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+  file mtime $::env(STAGE_OUTPUT) [clock seconds]
   exit
 }
 
@@ -147,6 +148,7 @@ if { $markers > 0 || $violations_after >= $violations_before || $worst_after < $
     worst slew slack %.3f ns against %.3f ns), so the routed database goes on unchanged" \
     $markers $violations_after $violations_before $worst_after $worst_before]
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+  file mtime $::env(STAGE_OUTPUT) [clock seconds]
   exit
 }
 
