@@ -231,3 +231,33 @@ cell area without macros.
      - 0
      - not read
      - ``t3_top_closure.rst``
+   * - S2
+     - volume_matcher
+     - GDS, sign-off (PASS)
+     - +0.315
+     - 0
+     - +0.025 (fast)
+     - 0
+     - 0
+     - 565,755
+     - ``s2_release.rst``
+   * - S2
+     - nishio_fm
+     - GDS, sign-off
+     - -1.648
+     - not read
+     - +0.057 (fast)
+     - 0
+     - 12,712
+     - 264,668
+     - ``s2_release.rst``
+   * - S2b
+     - nishio_fm
+     - GDS, sign-off
+     - +0.106
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 264,360
+     - ``s2_release.rst``
