@@ -72,6 +72,10 @@ DRC, LVS, routing markers           0, clean, 0           0, clean, 0
 lines / branches / mutants          99.8 / 99.2 / 96.7%   99.8 / 99.2 / 96.7%
 ==================================  ====================  ====================
 
+The final netlists hold 1,824 tie cells in the partition (4,638 in S1) and
+535 at the top (1,916 in S1), so the chip's ties fell from about 20,500 to
+about 7,800, and its placed cells from about 158,800 to 144,350.
+
 Power is higher mainly because the bench's workload run is shorter
 (408.5 us against 450.3 us); the workload's energy rose by 2%, from
 10,926 nJ to 11,137 nJ, with the clock tree's 437 pad buffers.
