@@ -148,3 +148,32 @@ settled in the specification.
        survive ``rst_n``.
      - ``test=core_reset`` (traffic after a mid-sweep reset without
        reloading tables), recovery and removal timing of the reset nets
+
+4 Findings from the runs
+========================
+
+One finding against the specification came from the runs after the RTL
+freeze and changed the RTL (specification section 9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A core reset after ``reg_ack`` rose restarts the acknowledged access
+       while the host still holds ``reg_req``, so a write to a register that
+       the reset clears takes effect again, where the interface says that it
+       is lost. A request held high through a register port reset is taken
+       again in the same way.
+     - medium
+     - The request level to the core falls with ``reg_ack``, and a request
+       held high through a whole register port reset is taken only once the
+       host has lowered ``reg_req``.
+     - ``test=reg_reset``, ``test=core_reset`` and ``test=both_resets``
+       (a held write of DRIFT_SCALE with the reset swept over 35 cycles,
+       acknowledged and pending), the test plan's section on the bridge
