@@ -176,7 +176,8 @@ SIGNOFF_CHECKS = signoff-volume_matcher signoff-nishio_fm flat-timing flat-timin
 
 .PHONY: signoff $(SIGNOFF_CHECKS)
 
-signoff: gds-volume_matcher gds-nishio_fm routed-picture-volume_matcher routed-picture-nishio_fm
+signoff: gds-volume_matcher gds-nishio_fm routed-picture-volume_matcher routed-picture-nishio_fm \
+         chip-picture
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -461,6 +462,19 @@ $(ROUTED_PICTURE): $(B)/6_picture.stamp
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd out=$(abspath $@) \
 	  > $(B)/logs/routed_picture.log 2>&1 || { tail -20 $(B)/logs/routed_picture.log; exit 1; }
 	@ls -l $@
+
+# The whole chip: partitions with their SRAMs, and the top's own cells
+CHIP_PICTURE = runs/pictures/nishio_fm_chip.png
+
+.PHONY: chip-picture
+chip-picture: final-volume_matcher final-nishio_fm abstract-volume_matcher
+	@mkdir -p $(dir $(CHIP_PICTURE)) $(BUILD)/nishio_fm/logs
+	klayout -zz -r flow/scripts/chip_picture.py -rd top_def=$(abspath $(BUILD)/nishio_fm/6_final.def) \
+	  -rd partition_def=$(abspath $(BUILD)/volume_matcher/6_final.def) -rd width=1100 \
+	  -rd lefs="$(SC_LEF) $(SRAM_LEFS) $(abspath $(BUILD)/volume_matcher/abstract/volume_matcher.lef)" \
+	  -rd out=$(abspath $(CHIP_PICTURE)) > $(BUILD)/nishio_fm/logs/chip_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/nishio_fm/logs/chip_picture.log; exit 1; }
+	@tail -1 $(BUILD)/nishio_fm/logs/chip_picture.log
 
 # ------------------------------------------------------------------------------
 # Abstract
