@@ -182,7 +182,9 @@ set violations {}
 set layer_length [dict create]
 set stub_count 0
 set longest_stub 0
-set report_lines {}
+set net_rows {}
+set net_fault_count [dict create]
+set trunk_segments {}
 set iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -206,7 +208,8 @@ foreach net $trunks {
   set wire [$net getWire]
   if { $wire == "NULL" } {
     lappend violations [list "no wire" $name 0 0 - 0 0]
-    lappend report_lines [format "%-60s %-12s %s" $name $rule_name "no wire"]
+    lappend net_rows [list $name $rule_name {} 0]
+    dict set net_fault_count $name 1
     continue
   }
 
@@ -247,6 +250,8 @@ foreach net $trunks {
           set middle_x [expr {($x + $next_x) / 2}]
           set middle_y [expr {($y + $next_y) / 2}]
           if { [info exists min_width($layer_name)] } {
+            lappend trunk_segments [list $name $layer_name $x $y $next_x $next_y $width \
+              [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             if { $width < 2 * $min_width($layer_name) } {
               lappend violations [list "narrow" $name $length $width $layer_name $middle_x $middle_y]
               incr net_faults
@@ -323,9 +328,298 @@ foreach net $trunks {
     set value [expr {[dict exists $net_length $layer_name] ? [dict get $net_length $layer_name] : 0}]
     lappend lengths [format %9.2f [expr {double($value) / $dbu}]]
   }
-  lappend report_lines [format "%-60s %-12s %s %9.2f %s" $name $rule_name [join $lengths " "] \
-    [expr {double($net_stub) / $dbu}] [expr {$net_faults > 0 ? "FAIL" : "ok"}]]
+  lappend net_rows [list $name $rule_name $lengths $net_stub]
+  dict set net_fault_count $name $net_faults
 }
+
+# ------------------------------------------------------------------------------
+# Spacing of trunk segments
+# ------------------------------------------------------------------------------
+
+# Segments are binned on a 20 um grid, and each shape of another net or
+# obstruction on a trunk layer is measured only against the segments in the
+# bins within reach of it. Spacings beyond the reach are not resolved.
+set spacing_start [clock milliseconds]
+set bin_size [expr {20 * $dbu}]
+set reach [expr {2 * $dbu}]
+set beyond [expr {$reach + 1}]
+array unset trunk_segment
+array unset segment_bin
+set segment_count [dict create]
+foreach layer_name $trunk_layer_names {
+  dict set segment_count $layer_name 0
+}
+set index 0
+foreach entry $trunk_segments {
+  lassign $entry name layer_name x y next_x next_y width x1 y1 x2 y2
+  set trunk_segment($index) [list $name $layer_name $x1 $y1 $x2 $y2]
+  set net_distance($index) $beyond
+  set net_neighbour($index) -
+  set obstruction_distance($index) $beyond
+  set obstruction_neighbour($index) -
+  dict incr segment_count $layer_name
+  for { set bin_x [expr {$x1 / $bin_size}] } { $bin_x <= $x2 / $bin_size } { incr bin_x } {
+    for { set bin_y [expr {$y1 / $bin_size}] } { $bin_y <= $y2 / $bin_size } { incr bin_y } {
+      lappend segment_bin($layer_name,$bin_x,$bin_y) $index
+    }
+  }
+  incr index
+}
+
+# A shape that covers more bins than there are segments on its layer, such as
+# a partition's obstruction at the top, is measured against every segment.
+proc measure { layer_name owner kind x1 y1 x2 y2 } {
+  set reach $::reach
+  set bin_x1 [expr {($x1 - $reach) / $::bin_size}]
+  set bin_x2 [expr {($x2 + $reach) / $::bin_size}]
+  set bin_y1 [expr {($y1 - $reach) / $::bin_size}]
+  set bin_y2 [expr {($y2 + $reach) / $::bin_size}]
+  set bins [expr {($bin_x2 - $bin_x1 + 1) * ($bin_y2 - $bin_y1 + 1)}]
+  if { $bins > [dict get $::segment_count $layer_name] } {
+    set candidates [array names ::trunk_segment]
+  } else {
+    set candidates {}
+    for { set bin_x $bin_x1 } { $bin_x <= $bin_x2 } { incr bin_x } {
+      for { set bin_y $bin_y1 } { $bin_y <= $bin_y2 } { incr bin_y } {
+        if { [info exists ::segment_bin($layer_name,$bin_x,$bin_y)] } {
+          lappend candidates {*}$::segment_bin($layer_name,$bin_x,$bin_y)
+        }
+      }
+    }
+  }
+  foreach index $candidates {
+    lassign $::trunk_segment($index) net segment_layer left bottom right top
+    if { $segment_layer ne $layer_name || $net eq $owner } {
+      continue
+    }
+    set dx [expr {max(0, $left - $x2, $x1 - $right)}]
+    set dy [expr {max(0, $bottom - $y2, $y1 - $top)}]
+    if { $dx > $reach || $dy > $reach } {
+      continue
+    }
+    set distance [expr {round(hypot($dx, $dy))}]
+    if { $kind eq "net" } {
+      if { $distance < $::net_distance($index) } {
+        set ::net_distance($index) $distance
+        set ::net_neighbour($index) $owner
+      }
+    } elseif { $distance < $::obstruction_distance($index) } {
+      set ::obstruction_distance($index) $distance
+      set ::obstruction_neighbour($index) $owner
+    }
+  }
+}
+
+# Via shapes of the trunk layers, relative to the via origin
+proc via_shapes { via } {
+  set key $via
+  if { ![info exists ::via_cache($key)] } {
+    set shapes {}
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if { $layer != "NULL" && [lsearch -exact $::trunk_layer_names [$layer getName]] >= 0 } {
+        lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set ::via_cache($key) $shapes
+  }
+  return $::via_cache($key)
+}
+
+proc measure_via { via x y owner } {
+  foreach shape [via_shapes $via] {
+    lassign $shape layer_name x1 y1 x2 y2
+    measure $layer_name $owner net [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+  }
+}
+
+# Pins and obstructions of macros and cells. Shapes are placed by the
+# orientation and then moved so that the master's outline lands on the
+# instance's, which is how the placed location is defined.
+proc master_shapes { master } {
+  set key [$master getName]
+  if { [info exists ::master_cache($key)] } {
+    return $::master_cache($key)
+  }
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if { $layer != "NULL" && [dict exists $::segment_count [$layer getName]] } {
+          lappend shapes [list [$mterm getName] [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer != "NULL" && [dict exists $::segment_count [$layer getName]] } {
+      lappend shapes [list - [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set ::master_cache($key) $shapes
+  return $shapes
+}
+
+proc orient_point { orient x y } {
+  switch $orient {
+    R0     { return [list $x $y] }
+    R90    { return [list [expr {-$y}] $x] }
+    R180   { return [list [expr {-$x}] [expr {-$y}]] }
+    R270   { return [list $y [expr {-$x}]] }
+    MY     { return [list [expr {-$x}] $y] }
+    MX     { return [list $x [expr {-$y}]] }
+    MYR90  { return [list [expr {-$y}] [expr {-$x}]] }
+    MXR90  { return [list $y $x] }
+  }
+  stop_with_error "unknown orientation $orient"
+}
+
+proc orient_box { orient x1 y1 x2 y2 } {
+  lassign [orient_point $orient $x1 $y1] ax ay
+  lassign [orient_point $orient $x2 $y2] bx by
+  return [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+}
+
+if { $index > 0 } {
+  # Routed wires and their vias
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire == "NULL" } {
+      continue
+    }
+    set owner [$net getName]
+    $iterator begin $wire
+    while { [$iterator getNextPath $path] } {
+      while { [$iterator getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via == "NULL" } {
+            set via [$shape getVia]
+          }
+          set point [$path_shape cget -point]
+          measure_via $via [$point getX] [$point getY] $owner
+          continue
+        }
+        set layer_name [[$path_shape cget -layer] getName]
+        if { [dict exists $segment_count $layer_name] } {
+          measure $layer_name $owner net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        }
+      }
+    }
+  }
+
+  # Special wires of the grid
+  foreach net [$block getNets] {
+    set owner [$net getName]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] } {
+          set via [$box getTechVia]
+          if { $via == "NULL" } {
+            set via [$box getBlockVia]
+          }
+          lassign [$box getViaXY] x y
+          measure_via $via $x $y $owner
+          continue
+        }
+        set layer_name [[$box getTechLayer] getName]
+        if { [dict exists $segment_count $layer_name] } {
+          measure $layer_name $owner net [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+  }
+
+  # Ports
+  foreach bterm [$block getBTerms] {
+    set owner [[$bterm getNet] getName]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if { $layer != "NULL" && [dict exists $segment_count [$layer getName]] } {
+          measure [$layer getName] $owner net [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+  }
+
+  # Pins and obstructions of macros and cells
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set shapes [master_shapes $master]
+    if { [llength $shapes] == 0 } {
+      continue
+    }
+    set orient [$inst getOrient]
+    set outline [orient_box $orient 0 0 [$master getWidth] [$master getHeight]]
+    set placed [$inst getBBox]
+    set offset_x [expr {[$placed xMin] - [lindex $outline 0]}]
+    set offset_y [expr {[$placed yMin] - [lindex $outline 1]}]
+    set inst_name [$inst getName]
+    foreach shape $shapes {
+      lassign $shape mterm_name layer_name x1 y1 x2 y2
+      lassign [orient_box $orient $x1 $y1 $x2 $y2] x1 y1 x2 y2
+      if { $mterm_name eq "-" } {
+        set owner "obstruction of $inst_name"
+        set kind obstruction
+      } else {
+        set iterm [$inst findITerm $mterm_name]
+        set net [expr {$iterm == "NULL" ? "NULL" : [$iterm getNet]}]
+        set owner [expr {$net == "NULL" ? "$inst_name/$mterm_name" : [$net getName]}]
+        set kind net
+      }
+      measure $layer_name $owner $kind [expr {$x1 + $offset_x}] [expr {$y1 + $offset_y}] \
+        [expr {$x2 + $offset_x}] [expr {$y2 + $offset_y}]
+    }
+  }
+
+  # Routing obstructions of the block
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if { $layer != "NULL" && [dict exists $segment_count [$layer getName]] } {
+      measure [$layer getName] "routing obstruction" obstruction [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
+# A segment closer to another net than the trunk rule's spacing fails.
+# Obstructions are measured and reported but do not fail a segment.
+set segment_rows {}
+set close_segments 0
+set nearest_spacing $beyond
+set index 0
+foreach entry $trunk_segments {
+  lassign $entry name layer_name x y next_x next_y width
+  set limit [expr {2 * $min_spacing($layer_name)}]
+  set distance $net_distance($index)
+  set neighbour $net_neighbour($index)
+  if { $obstruction_distance($index) < $distance } {
+    set distance $obstruction_distance($index)
+    set neighbour $obstruction_neighbour($index)
+  }
+  set nearest_spacing [expr {min($nearest_spacing, $net_distance($index))}]
+  set result ok
+  if { $net_distance($index) < $limit } {
+    set result FAIL
+    incr close_segments
+    dict incr net_fault_count $name
+    lappend violations [list "spacing below double" $name \
+      [expr {abs($next_x - $x) + abs($next_y - $y)}] $width $layer_name \
+      [expr {($x + $next_x) / 2}] [expr {($y + $next_y) / 2}]]
+  }
+  set spacing_text [um $distance]
+  if { $distance > $reach } {
+    set spacing_text ">[um $reach]"
+  }
+  lappend segment_rows [format "%-60s %-7s %-22s %-22s %7s %8s  %-4s  %s" $name $layer_name \
+    "([um $x], [um $y])" "([um $next_x], [um $next_y])" [um $width] $spacing_text $result $neighbour]
+  incr index
+}
+set spacing_seconds [format %.1f [expr {([clock milliseconds] - $spacing_start) / 1000.0}]]
 
 # ------------------------------------------------------------------------------
 # Report
@@ -336,7 +630,10 @@ proc describe { violation name_width } {
   if { $layer == "-" } {
     return [format "%-26s %-*s" $kind $name_width $name]
   }
-  set width_text [expr {$width > 0 ? [um $width] : "-"}]
+  set width_text -
+  if { $width > 0 } {
+    set width_text [um $width]
+  }
   return [format "%-26s %-*s %10s %8s  %-16s (%s, %s)" $kind $name_width $name [um $length] \
     $width_text $layer [um $x] [um $y]]
 }
@@ -346,8 +643,23 @@ puts $stream "Clock trunk audit of [$block getName] from $db_file"
 puts $stream "Trunk layers $trunk_layer_names, stub limit [um $stub_limit] um"
 puts $stream ""
 puts $stream [format "%-60s %-12s %9s %9s %9s %9s %9s %9s %s" net rule Metal1 Metal2 Metal3 Metal4 Metal5 stub result]
-foreach line $report_lines {
-  puts $stream $line
+foreach row $net_rows {
+  lassign $row name rule_name lengths net_stub
+  set result [expr {[dict get $net_fault_count $name] > 0 ? "FAIL" : "ok"}]
+  if { [llength $lengths] == 0 } {
+    puts $stream [format "%-60s %-12s %s %s" $name $rule_name "no wire" $result]
+  } else {
+    puts $stream [format "%-60s %-12s %s %9.2f %s" $name $rule_name [join $lengths " "] \
+      [expr {double($net_stub) / $dbu}] $result]
+  }
+}
+puts $stream ""
+puts $stream "Trunk segments on $trunk_layer_names, spacing to the nearest shape of another net or\
+  obstruction on the same layer (um), measured up to [um $reach] um"
+puts $stream ""
+puts $stream [format "%-60s %-7s %-22s %-22s %7s %8s  %-4s  %s" net layer from to width spacing result nearest]
+foreach row $segment_rows {
+  puts $stream $row
 }
 puts $stream ""
 foreach fault $rule_faults {
@@ -363,6 +675,13 @@ dict for {layer_name length} $layer_length {
   puts [format "  %-10s %12.2f" $layer_name [expr {double($length) / $dbu}]]
 }
 puts "clock_trunk_audit: $stub_count pin stubs below the trunk layers, longest [um $longest_stub] um"
+set nearest_text [um $nearest_spacing]
+if { $nearest_spacing > $reach } {
+  set nearest_text "over [um $reach]"
+}
+puts "clock_trunk_audit: [llength $trunk_segments] trunk segments on $trunk_layer_names,\
+  $close_segments closer than twice the minimum spacing to another net,\
+  nearest $nearest_text um, measured in $spacing_seconds s"
 foreach fault $rule_faults {
   puts "clock_trunk_audit: $fault"
 }
@@ -376,11 +695,11 @@ foreach violation $violations {
 }
 if { [llength $violations] > 0 } {
   puts [format "%-26s %-50s %10s %8s  %-16s %s" problem net length_um width_um layer at_um]
-  foreach violation [lrange [lsort -integer -decreasing -index 2 $violations] 0 19] {
+  foreach violation [lrange [lsort -integer -decreasing -index 2 $violations] 0 9] {
     puts [describe $violation 50]
   }
-  if { [llength $violations] > 20 } {
-    puts "clock_trunk_audit: [expr {[llength $violations] - 20}] more in $report_file"
+  if { [llength $violations] > 10 } {
+    puts "clock_trunk_audit: [expr {[llength $violations] - 10}] more in $report_file"
   }
 }
 puts "clock_trunk_audit: report in $report_file"

@@ -5,7 +5,8 @@
 # CASE is one of the names below, and OUTPUT the database to write.
 set case   $::env(CASE)
 set output $::env(OUTPUT)
-set cases  {good metal3 narrow no_rule no_wire long_stub detour single_spacing}
+set cases  {good metal3 narrow no_rule no_wire long_stub detour single_spacing
+  neighbour_single neighbour_double}
 if { [lsearch -exact $cases $case] < 0 } {
   puts "make_case: unknown case $case, one of $cases"
   exit 1
@@ -191,6 +192,14 @@ if { $case != "no_wire" } {
   route trunk $trunk_route $trunk_rule
 }
 route leaf $leaf_route 0
+
+# A signal wire beside the trunk's Metal5 run, whose edge is at y 12.2, at
+# the kit's minimum spacing (0.21 um) or at the rule's (0.42 um)
+if { [string match neighbour_* $case] } {
+  set neighbour_y [dict get {neighbour_single 12.51 neighbour_double 12.72} $case]
+  odb::dbNet_create $block neighbour
+  route neighbour [list [list Metal5 30.0 $neighbour_y] [list Metal5 60.0 $neighbour_y]] 0
+}
 
 [$block findNet clk] setNonDefaultRule $rule
 if { $case != "no_rule" } {

@@ -20,7 +20,9 @@ cases="good       PASS     -
        no_wire    FAIL     no wire
        long_stub  FAIL     stub over limit
        detour     FAIL     lower run away from pins
-       single_spacing FAIL  rule below double"
+       single_spacing FAIL  rule below double
+       neighbour_single FAIL spacing below double
+       neighbour_double PASS -"
 
 wrong=0
 while read -r case expected reason; do
@@ -33,10 +35,10 @@ while read -r case expected reason; do
   got=PASS
   [ $status -eq 0 ] || got=FAIL
   if [ "$got" != "$expected" ] || { [ "$reason" != "-" ] && [[ "$result" != *"$reason"* ]]; }; then
-    printf '%-10s expected %-4s  %s  WRONG\n' $case $expected "$result"
+    printf '%-16s expected %-4s  %s  WRONG\n' $case $expected "$result"
     wrong=$((wrong + 1))
   else
-    printf '%-10s expected %-4s  %s\n' $case $expected "$result"
+    printf '%-16s expected %-4s  %s\n' $case $expected "$result"
   fi
 done <<< "$cases"
 
@@ -46,9 +48,9 @@ done <<< "$cases"
 status=$?
 result=$(tail -1 "$out/missing.out")
 if [ $status -ne 0 ]; then
-  printf '%-10s expected %-4s  %s\n' missing FAIL "$result"
+  printf '%-16s expected %-4s  %s\n' missing FAIL "$result"
 else
-  printf '%-10s expected %-4s  %s  WRONG\n' missing FAIL "$result"
+  printf '%-16s expected %-4s  %s  WRONG\n' missing FAIL "$result"
   wrong=$((wrong + 1))
 fi
 
