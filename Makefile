@@ -55,13 +55,11 @@ ci:
 	$(MAKE) -j 2 ci-function ci-physical $(CI_ABSTRACT)
 	@echo "ci: every step passed"
 
-# The grade check must pass on the derived views and fail on the unaged case.
+# The grade check must pass on the derived views and fail on each bad case
+# for its own reason.
 check-grade: grade
 	$(PYTHON) scripts/grade/check_grade.py --out $(GRADE_DIR)
-	@if $(PYTHON) scripts/grade/check_grade.py --aged tests/cases/grade/kit_inverter.lib \
-	    tests/cases/grade/unaged_fall_eol.lib > $(CI_DIR)/grade_bad.log 2>&1; then \
-	  echo "ci: the grade check passed an unaged view"; exit 1; fi
-	@tail -1 $(CI_DIR)/grade_bad.log
+	PYTHON=$(PYTHON) tests/cases/grade/run_cases.sh $(CI_DIR)/grade_cases $(GRADE_DIR)
 
 # The committed cases must be what their generator writes now.
 ci-tests:
