@@ -58,7 +58,8 @@ ci:
 # The grade check must pass on the derived views and fail on each bad case
 # for its own reason.
 check-grade: grade
-	$(PYTHON) scripts/grade/check_grade.py --out $(GRADE_DIR)
+	$(PYTHON) scripts/grade/check_grade.py --out $(GRADE_DIR) \
+	  --sdc constraints/volume_matcher.common.sdc --sdc constraints/nishio_fm.common.sdc
 	PYTHON=$(PYTHON) tests/cases/grade/run_cases.sh $(CI_DIR)/grade_cases $(GRADE_DIR)
 
 # The committed cases must be what their generator writes now.

@@ -354,6 +354,51 @@ def check_trunk_rule(found, source, technology, report):
 
 
 # ----------------------------------------------------------------------------
+# Limits in force
+# ----------------------------------------------------------------------------
+
+# The timer takes its transition limits from the level's SDC, not from
+# grade.tcl, so each set_max_transition there is held to the grade too.
+def check_sdc(sdc_path, found, report):
+    source = str(sdc_path)
+    try:
+        text = sdc_path.read_text(encoding='utf-8')
+    except OSError as error:
+        report.fail(source, 'files not readable', f'cannot be read ({error})')
+        return
+    limits = {}
+    for name, (label, specified) in LIMIT_SETTINGS.items():
+        limits[label] = specified
+        if found is not None and name in found['set']:
+            try:
+                limits[label] = min(specified, Decimal(found['set'][name]))
+            except ArithmeticError:
+                pass
+    seen = set()
+    for number, line in enumerate(text.splitlines(), 1):
+        match = re.match(r'\s*set_max_transition\s+(\S+)\s+(.*)$', line)
+        if match is None:
+            continue
+        label = 'clock limit' if '-clock_path' in match.group(2) else 'data limit'
+        seen.add(label)
+        report.count('sdc')
+        try:
+            value = Decimal(match.group(1))
+        except ArithmeticError:
+            report.fail(source, 'settings not numbers', f'line {number}: {match.group(1)} is not a number')
+            continue
+        if value > limits[label]:
+            report.fail(source, f'SDC {label} looser than grade',
+                        f'line {number}: set_max_transition {value} is looser than the grade\'s {limits[label]} ns')
+        else:
+            print(f'sdc   {sdc_path.name} line {number}: {label} {value} ns <= {limits[label]} ns')
+    for label in limits:
+        if label not in seen:
+            report.count('sdc')
+            report.fail(source, f'SDC {label} missing', f'no set_max_transition for the {label}')
+
+
+# ----------------------------------------------------------------------------
 # Grade folder
 # ----------------------------------------------------------------------------
 def unknown_files(folder, known, report):
@@ -388,12 +433,14 @@ def main():
     parser.add_argument('--fast', nargs=2, action='append', type=Path, metavar=('KIT', 'DERIVED'),
                         help='compare one unaged Liberty file with its kit view (repeatable)')
     parser.add_argument('--tcl', type=Path, help='check one grade.tcl alone')
+    parser.add_argument('--sdc', action='append', type=Path, metavar='SDC',
+                        help='hold the transition limits of one SDC file to the grade (repeatable)')
     parser.add_argument('--pdk-root', default=os.environ.get('PDK_ROOT'), help='default: $PDK_ROOT')
     parser.add_argument('--tech-lef', type=Path, help='default: the kit one, else the flow platform one')
     options = parser.parse_args()
 
-    if options.out is None and not options.aged and not options.fast and options.tcl is None:
-        parser.error('give --out, or files to compare with --aged, --fast or --tcl')
+    if options.out is None and not options.aged and not options.fast and options.tcl is None and not options.sdc:
+        parser.error('give --out, or files to compare with --aged, --fast, --tcl or --sdc')
 
     aged_pairs = list(options.aged or [])
     fast_pairs = list(options.fast or [])
@@ -421,11 +468,14 @@ def main():
             library = compare_library(kit_path, derived_path, role, report)
             if library is not None:
                 kit_libraries.append(library)
+    found = None
     if tcl_path is not None:
         found = read_grade_tcl(tcl_path, report)
         if found is not None:
             check_limits(found, str(tcl_path), kit_libraries, report)
             check_trunk_rule(found, str(tcl_path), options.tech_lef or technology_lef(options.pdk_root), report)
+    for sdc_path in options.sdc or []:
+        check_sdc(sdc_path, found, report)
 
     failures = sum(report.failures.values())
     print(f'check_grade: {report.compared} values compared, {failures} failures')

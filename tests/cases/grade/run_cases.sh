@@ -33,6 +33,7 @@ cases="unaged_fall         | --aged kit_inverter.lib unaged_fall_eol.lib        
        narrow_trunk_rule   | --tcl narrow_trunk_rule.tcl                             | trunk width below double
        close_trunk_rule    | --tcl close_trunk_rule.tcl                              | trunk spacing below double
        renamed_trunk_rule  | --tcl renamed_trunk_rule.tcl                            | trunk rule names differ
+       loose_clock_path    | --sdc loose_clock_path.sdc                              | SDC clock limit looser than grade
        extra_view          | --out $extra                                            | files not written by the grade set-up
        missing_view        | --aged kit_inverter.lib missing_eol.lib                 | files not readable"
 
