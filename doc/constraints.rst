@@ -294,43 +294,170 @@ so that the trunk's vias down to the leaves stay legal. The SRAM pins keep
 their own, tighter maximum transition from Liberty (0.5952 ns at the slow
 corner and 0.38 ns at the fast one), which binds ahead of the grade's limit.
 
-The clock trunk audit (``scripts/layout_checks/clock_trunk_audit.tcl``)
-holds the routed trunks to the rule. A trunk is a clock net that reaches no
-register clock pin, which is the same test that gives a net the rule in the
-clock tree stage, and a net that reaches one is a leaf and is not audited.
-Every routed segment of a trunk on Metal4 or Metal5 is a trunk segment. It
-must be at least twice the layer's minimum width, and the net must carry a
-non-default rule of at least twice the minimum width and spacing on both
-layers. Segments on Metal1 to Metal3 that are joined by vias below Metal4
-form a run. A run is allowed only as a stub that reaches exactly one pin of
-the net, at a point inside the pin's shape, and is no longer than one row
-(3.78 um). A run between two pins, a run that reaches no pin, a longer stub,
-any segment above Metal5, and a trunk without a wire or without a rule each
-fail the net.
-
 5.3 Grade check
 ---------------
 
-``scripts/grade/check_grade.py`` reads every derived view beside the kit's
-own and compares them statement by statement. It fails, printing each
-offending value, where an aged delay or transition is below 1.06 times the
-kit's (within half a unit of its last printed digit), where a constraint is
-below the kit's, where any other value or a fast view differs from the kit,
-where a limit is above a library's own default maximum transition, or where
-the trunk rule is narrower or closer than twice the kit's minimum. The
-command lines are:
+``scripts/grade/check_grade.py`` reads every file that the set-up writes
+beside the kit's own views and compares them value by value. ``make
+check-grade`` writes the grade, runs the check on ``build/grade`` and then
+runs it on the bad cases below. CI runs the rule in ``ci-tests``. By hand
+the commands are:
 
 .. code-block:: sh
 
    python3 scripts/grade/grade.py --out build/grade
    python3 scripts/grade/check_grade.py --out build/grade
 
-A single pair of views can be compared with ``--aged KIT DERIVED`` (or
-``--fast``). ``tests/cases/grade/`` holds an inverter in a kit-like view and
-an aged copy whose ``cell_fall`` table was left unaged, which the check must
-reject:
+The values compared, and the rule that each must meet, are listed below.
+The slow views are compared with the kit's slow views at 1.08 V and 125 C,
+and the fast views with the kit's fast views of section 5.1.
 
-.. code-block:: sh
+==========================================  ===============  ============================================
+Value                                       File             Rule
+==========================================  ===============  ============================================
+``cell_rise``, ``cell_fall``                slow views       at least 1.06 times the kit's value
+``rise_transition``, ``fall_transition``    slow views       at least 1.06 times the kit's value
+``rise_constraint``, ``fall_constraint``    slow views       at least the kit's value
+library name                                slow views       the kit's name with ``_eol``, also in the
+                                                             file name
+every other statement and value             slow views       equal to the kit's
+every statement and value                   fast views       equal to the kit's, name unchanged
+``grade_max_transition_data``               ``grade.tcl``    at most 1.0 ns, and at most every compared
+                                                             view's ``default_max_transition``
+``grade_max_transition_clock``              ``grade.tcl``    at most 0.5 ns, and as above
+trunk width, Metal4 and Metal5              ``grade.tcl``    at least twice the layer's minimum width
+trunk spacing, Metal4 and Metal5            ``grade.tcl``    at least twice the layer's minimum spacing
+width on the other routing layers           ``grade.tcl``    given for every layer, at least its minimum
+rule name                                   ``grade.tcl``    ``clock_trunk`` in the setting, the guard
+                                                             and ``create_ndr``
+any other line                              ``grade.tcl``    none allowed
+other files                                 ``build/grade``  none allowed
+``set_max_transition``                      common SDC of     data and clock limit given, neither looser
+                                            each level        than ``grade.tcl`` or the values above
+==========================================  ===============  ============================================
 
-   python3 scripts/grade/check_grade.py --aged tests/cases/grade/kit_inverter.lib \
-       tests/cases/grade/unaged_fall_eol.lib
+The tables compared are those of every timing arc, so the SRAMs'
+clock-to-output arcs and their setup, hold and pulse-width checks are
+covered with the cells' arcs.
+
+An aged value may fall short of the exact product by half a unit in the
+last digit of the finer of the two printed values, so that a view rounded
+to the kit's digits passes and one rounded more coarsely fails. The rule
+name is compared because ``cts.tcl`` assigns the rule named by
+``grade_clock_trunk_rule``, and the guard skips ``create_ndr`` when a rule
+of that name exists. A file in ``build/grade`` that the set-up does not
+write fails the check, because the flow reads the first slow view that its
+wildcard finds, and an unaged copy (``*_slow_1p08V_125C.lib``) sorts ahead
+of the aged one. A single pair of views can be compared with ``--aged KIT
+DERIVED`` or ``--fast KIT DERIVED``, and a single grade file with ``--tcl``.
+The timer takes its limits from the SDC rather than from ``grade.tcl``, so
+``make check-grade`` also passes the common SDC of each level with
+``--sdc``.
+
+Each failure is printed with its place in the file, and the last line names
+each kind of failure with its count, for example ``GRADE CHECK FAIL (delays
+below 1.06 x kit (4))``. ``tests/cases/grade/run_cases.sh`` runs the cases
+below and compares that line with the reason given for each case. A case
+that passes, or fails for another reason, fails ``make check-grade``.
+
+==================  ==============================================  ======================================
+Case                Input                                           Reason
+==================  ==============================================  ======================================
+unaged_fall         inverter with its ``cell_fall`` left unaged     delays below 1.06 x kit
+unaged_transition   SRAM with its output transitions left unaged    output transitions below 1.06 x kit
+relaxed_setup       SRAM with a setup table below the kit's         constraints below kit
+aged_fast           fast inverter view aged like the slow one       fast values differ from kit
+loose_data_limit    data limit of 1.2 ns                            data limit looser than 1.0 ns
+loose_clock_limit   clock limit of 0.6 ns                           clock limit looser than 0.5 ns
+narrow_trunk_rule   trunk 0.20 um wide on Metal5                    trunk width below double
+close_trunk_rule    trunk spacing of 0.21 um on Metal4              trunk spacing below double
+renamed_trunk_rule  rule created as ``clock_trunk_wide``            trunk rule names differ
+loose_clock_path    SDC with a 0.6 ns limit on clock paths          SDC clock limit looser than grade
+extra_view          the grade folder with the kit's slow view       files not written by the grade set-up
+                    added
+missing_view        a derived view that does not exist              files not readable
+==================  ==============================================  ======================================
+
+5.4 Clock trunk audit
+---------------------
+
+``scripts/layout_checks/clock_trunk_audit.tcl`` holds the routed trunks of
+one level to the rule. ``make LEVEL=<level> clock-trunk-audit`` runs it on
+the level's final database, and ``make check-clock-trunks`` on both levels.
+The report goes to ``build/layout_checks/<level>/clock_trunk_audit.rpt``.
+
+A trunk is a clock net that reaches no register clock pin, which is the
+same test that gives a net the rule in the clock tree stage. A net that
+reaches one is a leaf and is not audited. Every routed segment of a trunk
+on Metal4 or Metal5 is a trunk segment. A segment is a straight piece of
+wire as the detailed router writes it, between two points of a path, so it
+ends at a bend, a via or a branch. The router gave each segment the rule's
+width and spacing, so each is measured on its own and reported with its end
+points. Vias are not segments, and their enclosures count as shapes of
+their net.
+
+Each trunk segment must be at least twice the layer's minimum width. Its
+spacing is the distance from the segment's rectangle, end extensions
+included, to the nearest shape on the same layer that belongs to another
+net or to an obstruction. The shapes are:
+
+- the routed wires of every other net, with the enclosures of their vias;
+- the special wires and vias of the grid;
+- the ports, and the pins of macros and cells, placed by the instance's
+  orientation;
+- the obstructions of macros and cells, which at the top include the
+  partitions' abstract obstructions;
+- the block's own routing obstructions.
+
+The distance is taken between rectangles, so that a neighbour off a corner
+is measured diagonally. A segment fails when another net is closer than
+twice the layer's minimum spacing (0.42 um). An obstruction is measured and
+named in the report but does not fail a segment, because it is no net that
+the trunk can couple to at this level. The segments are binned on a 20 um
+grid, and each shape is measured only against the segments in the bins
+within 2 um of it, so the audit takes a few seconds at either level.
+Spacings beyond 2 um are reported as ``>2.000``.
+
+The net must also carry a non-default rule of at least twice the minimum
+width and spacing on both layers. Segments on Metal1 to Metal3 that are
+joined by vias below Metal4 form a run. A run is allowed only as a stub
+that reaches exactly one pin of the net, at a point inside the pin's shape,
+and is no longer than one row (3.78 um). The report lists every trunk net
+with its length on each layer, then every trunk segment with the columns
+below, then every fault.
+
+==========  ================================================================
+Column      Content
+==========  ================================================================
+net         trunk net
+layer       Metal4 or Metal5
+from, to    end points of the segment's centre line (um)
+width       drawn width (um)
+spacing     distance to the nearest shape of another net or obstruction (um)
+result      ``FAIL`` where another net is closer than 0.42 um
+nearest     the net, unconnected pin or obstruction of that shape
+==========  ================================================================
+
+The console gives the length on each layer, the stub and spacing figures,
+the ten longest faults and one line of counts by kind. The faults that fail
+a net are listed below with the case in ``tests/cases/clock_trunk/`` that
+must give each. ``make check-layout-cases`` runs the cases and compares the
+reason in the last line.
+
+==========================  =============================================  ================
+Fault                       Meaning                                        Case
+==========================  =============================================  ================
+no rule                     the trunk carries no non-default rule          no_rule
+rule below double           its rule is narrower or closer than double     single_spacing
+no wire                     the trunk is not routed                        no_wire
+narrow                      a segment below twice the minimum width        narrow
+off trunk layers            a segment above Metal5                         none
+lower run from pin to pin   a run below Metal4 joins two pins              metal3
+lower run away from pins    a run below Metal4 reaches no pin              detour
+stub over limit             a stub longer than one row                     long_stub
+spacing below double        another net closer than 0.42 um to a segment   neighbour_single
+==========================  =============================================  ================
+
+The case ``good`` and the case ``neighbour_double``, with a signal wire at
+exactly 0.42 um from the trunk, must pass, and a missing database must
+fail.
