@@ -444,9 +444,9 @@ a net are listed below with the case in ``tests/cases/clock_trunk/`` that
 must give each. ``make check-layout-cases`` runs the cases and compares the
 reason in the last line.
 
-==========================  =============================================  ================
+==========================  =============================================  ==============================
 Fault                       Meaning                                        Case
-==========================  =============================================  ================
+==========================  =============================================  ==============================
 no rule                     the trunk carries no non-default rule          no_rule
 rule below double           its rule is narrower or closer than double     single_spacing
 no wire                     the trunk is not routed                        no_wire
@@ -455,9 +455,10 @@ off trunk layers            a segment above Metal5                         none
 lower run from pin to pin   a run below Metal4 joins two pins              metal3
 lower run away from pins    a run below Metal4 reaches no pin              detour
 stub over limit             a stub longer than one row                     long_stub
-spacing below double        another net closer than 0.42 um to a segment   neighbour_single
-==========================  =============================================  ================
+spacing below double        another net closer than 0.42 um to a segment   neighbour_single, strap_single
+==========================  =============================================  ==============================
 
-The case ``good`` and the case ``neighbour_double``, with a signal wire at
-exactly 0.42 um from the trunk, must pass, and a missing database must
-fail.
+In ``neighbour_single`` a signal wire runs beside the trunk's Metal5
+segment at 0.21 um, and in ``strap_single`` a ground strap of the grid does.
+The case ``good`` and the case ``neighbour_double``, with the signal wire at
+exactly 0.42 um, must pass, and a missing database must fail.

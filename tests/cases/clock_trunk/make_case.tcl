@@ -6,7 +6,7 @@
 set case   $::env(CASE)
 set output $::env(OUTPUT)
 set cases  {good metal3 narrow no_rule no_wire long_stub detour single_spacing
-  neighbour_single neighbour_double}
+  neighbour_single neighbour_double strap_single}
 if { [lsearch -exact $cases $case] < 0 } {
   puts "make_case: unknown case $case, one of $cases"
   exit 1
@@ -199,6 +199,16 @@ if { [string match neighbour_* $case] } {
   set neighbour_y [dict get {neighbour_single 12.51 neighbour_double 12.72} $case]
   odb::dbNet_create $block neighbour
   route neighbour [list [list Metal5 30.0 $neighbour_y] [list Metal5 60.0 $neighbour_y]] 0
+}
+
+# A ground strap of the grid beside the trunk's Metal5 run at the minimum
+# spacing
+if { $case == "strap_single" } {
+  set ground [odb::dbNet_create $block VSS]
+  $ground setSpecial
+  $ground setSigType GROUND
+  set strap [odb::dbSWire_create $ground ROUTED]
+  odb::dbSBox_create $strap [$tech findLayer Metal5] [dbu 40.0] [dbu 12.41] [dbu 50.0] [dbu 14.41] STRIPE
 }
 
 [$block findNet clk] setNonDefaultRule $rule

@@ -22,7 +22,8 @@ cases="good       PASS     -
        detour     FAIL     lower run away from pins
        single_spacing FAIL  rule below double
        neighbour_single FAIL spacing below double
-       neighbour_double PASS -"
+       neighbour_double PASS -
+       strap_single FAIL    spacing below double"
 
 wrong=0
 while read -r case expected reason; do
