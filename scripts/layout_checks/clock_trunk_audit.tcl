@@ -369,13 +369,17 @@ foreach entry $trunk_segments {
 # A shape that covers more bins than there are segments on its layer, such as
 # a partition's obstruction at the top, is measured against every segment.
 proc measure { layer_name owner kind x1 y1 x2 y2 } {
+  set count [dict get $::segment_count $layer_name]
+  if { $count == 0 } {
+    return
+  }
   set reach $::reach
   set bin_x1 [expr {($x1 - $reach) / $::bin_size}]
   set bin_x2 [expr {($x2 + $reach) / $::bin_size}]
   set bin_y1 [expr {($y1 - $reach) / $::bin_size}]
   set bin_y2 [expr {($y2 + $reach) / $::bin_size}]
   set bins [expr {($bin_x2 - $bin_x1 + 1) * ($bin_y2 - $bin_y1 + 1)}]
-  if { $bins > [dict get $::segment_count $layer_name] } {
+  if { $bins > $count } {
     set candidates [array names ::trunk_segment]
   } else {
     set candidates {}
@@ -412,8 +416,7 @@ proc measure { layer_name owner kind x1 y1 x2 y2 } {
 
 # Via shapes of the trunk layers, relative to the via origin
 proc via_shapes { via } {
-  set key $via
-  if { ![info exists ::via_cache($key)] } {
+  if { ![info exists ::via_cache($via)] } {
     set shapes {}
     foreach box [$via getBoxes] {
       set layer [$box getTechLayer]
@@ -421,9 +424,9 @@ proc via_shapes { via } {
         lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
-    set ::via_cache($key) $shapes
+    set ::via_cache($via) $shapes
   }
-  return $::via_cache($key)
+  return $::via_cache($via)
 }
 
 proc measure_via { via x y owner } {
