@@ -39,22 +39,22 @@ The figures of both levels, before and after the spacing measure, are
 given below. Run times are the wall time of ``clock_trunk_audit.sh`` with
 one thread.
 
-=============================================  =====================  =====================
-Figure                                         volume_matcher (S2)    nishio_fm (S2b)
-=============================================  =====================  =====================
-trunk nets                                     762                    325
-trunk nets failing, before and after           527, 527               166, 166
-trunk segments on Metal4, Metal5               1,425, 1,159           974, 613
-segments closer than 0.42 um to another net    0                      0
-nearest other net, Metal4 / Metal5             0.420 / 0.433 um       0.440 / 0.440 um
-segments with a neighbour at 0.42 to 0.45 um   372                    255
-segments whose nearest shape is the grid       537                    605
-segments whose nearest shape is an obstruction 0                      1 (at 1.620 um)
-segments with no shape within 2 um             383                    125
-run time before / after                        1.6 s / 5.7 s          1.4 s / 4.8 s
-of which the spacing measure                   4.1 s                  3.6 s
-peak memory                                    369 MB                 396 MB
-=============================================  =====================  =====================
+=================================================  =====================  =====================
+Figure                                             volume_matcher (S2)    nishio_fm (S2b)
+=================================================  =====================  =====================
+trunk nets                                         762                    325
+trunk nets failing, before and after               527, 527               166, 166
+trunk segments on Metal4, Metal5                   1,425, 1,159           974, 613
+segments closer than 0.42 um to another net        0                      0
+nearest other net, Metal4 / Metal5                 0.420 / 0.433 um       0.440 / 0.440 um
+segments with a neighbour at 0.42 to 0.45 um       372                    255
+segments whose nearest shape is the grid           537                    605
+segments whose nearest shape is an obstruction     0                      1 (at 1.620 um)
+segments with no shape within 2 um                 383                    125
+run time before / after                            1.6 s / 5.7 s          1.4 s / 4.8 s
+of which the spacing measure                       4.1 s                  3.6 s
+peak memory                                        369 MB                 396 MB
+=================================================  =====================  =====================
 
 Both levels still fail the audit, on the same nets as before, because of
 runs on Metal2 and Metal3 that join two pins or are longer than one row
