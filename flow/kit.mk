@@ -29,8 +29,10 @@ SRAM_MODELS = $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(ma
 # is the kit's own, unaged.
 GRADE_DIR ?= $(PROJECT_ROOT)/build/grade
 
-SLOW_STDCELL_LIB = $(firstword $(wildcard $(GRADE_DIR)/sg13g2_stdcell_slow_1p08V_125C*.lib))
-SLOW_SRAM_LIBS   = $(foreach macro,$(SRAM_MACROS),$(firstword $(wildcard $(GRADE_DIR)/$(macro)_slow_1p08V_125C*.lib)))
+# The aged names are given in full, so that no other file in the folder can
+# stand in for them.
+SLOW_STDCELL_LIB = $(wildcard $(GRADE_DIR)/sg13g2_stdcell_slow_1p08V_125C_eol.lib)
+SLOW_SRAM_LIBS   = $(foreach macro,$(SRAM_MACROS),$(wildcard $(GRADE_DIR)/$(macro)_slow_1p08V_125C_eol.lib))
 FAST_STDCELL_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 FAST_SRAM_LIBS   = $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 TYP_STDCELL_LIB  = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
