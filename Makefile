@@ -555,7 +555,7 @@ topmetal2-spacing:
 	  -rd top=$(DESIGN_NAME) -rd report=$(LAYOUT_CHECK_DIR)/topmetal2_spacing.lyrdb \
 	  -rd expect_topmetal2=$(if $(filter nishio_fm,$(LEVEL)),true,false)
 
-clock-trunk-audit:
+clock-trunk-audit: $(FINAL_DB)
 	scripts/layout_checks/clock_trunk_audit.sh $(abspath $(FINAL_DB)) \
 	  $(LAYOUT_CHECK_DIR)/clock_trunk_audit.rpt "$(LIB_FILES)"
 
@@ -563,5 +563,177 @@ clock-trunk-audit:
 check-scan: $(SCAN_INPUT)
 	scripts/scan_shift/run_scan_shift.sh $(LEVEL) $(SCAN_INPUT) $(SCAN_DIR) $(LEVEL_SETTINGS) \
 	  $(TYP_STDCELL_LIB) "$(filter-out $(SLOW_STDCELL_LIB),$(SLOW_LIB_FILES))"
+
+endif
+
+# ==============================================================================
+# Hand-off
+# ==============================================================================
+
+HANDOFF_ROOT = $(abspath $(BUILD))/handoff
+HANDOFF_LEVELS = volume_matcher nishio_fm
+
+ifeq ($(LEVEL),)
+
+# The views are made from the final databases of both levels, the partition
+# first, since the top's models and reports read the partition's models.
+# A failed trunk audit is kept and listed; a missing or unreadable report
+# fails the hand-off.
+.PHONY: handoff handoff-grade handoff-trunks
+
+handoff: gds-volume_matcher gds-nishio_fm abstract-volume_matcher
+	$(MAKE) LEVEL=volume_matcher handoff-views
+	$(MAKE) LEVEL=nishio_fm handoff-views
+	$(MAKE) handoff-grade
+	$(MAKE) handoff-trunks
+	$(PYTHON) scripts/handoff/write_manifest.py --handoff $(HANDOFF_ROOT) --levels $(HANDOFF_LEVELS) \
+	  --output $(HANDOFF_ROOT)/manifest.txt
+	@tail -3 $(HANDOFF_ROOT)/manifest.txt
+
+handoff-grade: grade
+	@mkdir -p $(HANDOFF_ROOT)/grade
+	cp $(GRADE_DIR)/*.lib $(GRADE_DIR)/grade.tcl $(HANDOFF_ROOT)/grade/
+	$(PYTHON) scripts/grade/check_grade.py --out $(GRADE_DIR) > $(HANDOFF_ROOT)/grade/check_grade.txt 2>&1 \
+	  || { tail -20 $(HANDOFF_ROOT)/grade/check_grade.txt; exit 1; }
+	@tail -1 $(HANDOFF_ROOT)/grade/check_grade.txt
+
+handoff-trunks:
+	@for level in $(HANDOFF_LEVELS); do \
+	  folder=$(HANDOFF_ROOT)/$$level; mkdir -p $$folder; \
+	  rm -f $(BUILD)/layout_checks/$$level/clock_trunk_audit.rpt $(BUILD)/layout_checks/$$level/clock_trunk_audit.log; \
+	  $(MAKE) LEVEL=$$level clock-trunk-audit > $$folder/clock_trunk_audit.out 2>&1; \
+	  scripts/handoff/keep_trunk_audit.sh $(BUILD)/layout_checks/$$level $$level $$folder || exit 1; \
+	done
+
+else
+
+HANDOFF_DIR     = $(HANDOFF_ROOT)/$(LEVEL)
+HANDOFF_CORNERS = slow_1p08V_125C_eol typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES   = func shift
+HANDOFF_SPEFS   = $(foreach rc,max min nominal,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(rc).spef)
+HANDOFF_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
+HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME).$(mode).sdc)
+HANDOFF_REPORTS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow_1p08V_125C_eol fast_1p32V_m40C, \
+                    $(HANDOFF_DIR)/timing/$(mode)_$(corner).rpt))
+HANDOFF_VIEWS   = $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/gds_check.txt $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+                  $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_REPORTS)
+
+# Corners: RC corner of each, as sign-off pairs them
+HANDOFF_RC_slow_1p08V_125C_eol = max
+HANDOFF_RC_typ_1p20V_25C       = nominal
+HANDOFF_RC_fast_1p32V_m40C     = min
+
+# Liberty of each corner; the top reads the partition's hand-off models.
+PARTITION_HANDOFF = $(HANDOFF_ROOT)/volume_matcher
+ifeq ($(LEVEL),nishio_fm)
+HANDOFF_LIBS_slow_1p08V_125C_eol = $(SLOW_STDCELL_LIB) $(PARTITION_HANDOFF)/volume_matcher_slow_1p08V_125C_eol.lib
+HANDOFF_LIBS_typ_1p20V_25C       = $(TYP_STDCELL_LIB) $(PARTITION_HANDOFF)/volume_matcher_typ_1p20V_25C.lib
+HANDOFF_LIBS_fast_1p32V_m40C     = $(FAST_STDCELL_LIB) $(PARTITION_HANDOFF)/volume_matcher_fast_1p32V_m40C.lib
+HANDOFF_BLOCKS = --block volume_matcher=$(BUILD_DIR)/volume_matcher/6_final.def --cell volume_matcher
+HANDOFF_TIMING_NOTE = estimate, the partitions are timed by their Liberty models (abstracts)
+else
+HANDOFF_LIBS_slow_1p08V_125C_eol = $(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)
+HANDOFF_LIBS_typ_1p20V_25C       = $(TYP_STDCELL_LIB) $(TYP_SRAM_LIBS)
+HANDOFF_LIBS_fast_1p32V_m40C     = $(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)
+HANDOFF_BLOCKS =
+HANDOFF_TIMING_NOTE =
+endif
+
+# $(1) script, $(2) log, $(3) file that must not be empty; the rule exports
+# the script's inputs.
+define handoff_openroad
+	@mkdir -p $(HANDOFF_DIR)/logs $(@D)
+	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit $(1) > $(HANDOFF_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/$(2).log; exit 1; }
+	@if grep '^\[ERROR' $(HANDOFF_DIR)/logs/$(2).log; then exit 1; fi
+	@test -s $(3) || { echo "handoff: $(3) was not written"; exit 1; }
+endef
+
+.PHONY: handoff-views
+handoff-views: $(HANDOFF_VIEWS)
+
+# ------------------------------------------------------------------------------
+# GDS and LEF
+# ------------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/gds_check.txt: $(HANDOFF_DIR)/$(DESIGN_NAME).gds scripts/handoff/check_gds.py
+	$(PYTHON_EXE) scripts/handoff/check_gds.py $< --top $(DESIGN_NAME) --def $(FINAL_DEF) $(HANDOFF_BLOCKS) \
+	  $(foreach macro,$(SRAM_MACROS),--cell $(macro)) > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@tail -1 $@
+
+# The partition hands on the abstract that the top was built with.
+ifeq ($(LEVEL),volume_matcher)
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(ABSTRACT_LEF)
+	@mkdir -p $(@D)
+	cp $< $@
+else
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: export STAGE_INPUT = $(abspath $(FINAL_DB))
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: export LEF_OUTPUT = $(abspath $@)
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(FINAL_DB) flow/scripts/abstract_lef.tcl
+	$(call handoff_openroad,flow/scripts/abstract_lef.tcl,lef,$@)
+endif
+
+# ------------------------------------------------------------------------------
+# Netlists and parasitics
+# ------------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: export STAGE_INPUT = $(abspath $(FINAL_DB))
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: export NETLIST_OUTPUT = $(abspath $@)
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: export POWER_NETLIST_OUTPUT = $(abspath $(@:.v=.pg.v))
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FINAL_DB) flow/scripts/handoff_netlist.tcl
+	$(call handoff_openroad,flow/scripts/handoff_netlist.tcl,netlist,$(@:.v=.pg.v))
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: export STAGE_INPUT = $(abspath $(FINAL_DB))
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: export RC_CORNER = $*
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: export SPEF_OUTPUT = $(abspath $@)
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_DB) flow/scripts/handoff_spef.tcl
+	$(call handoff_openroad,flow/scripts/handoff_spef.tcl,spef_$*,$@)
+
+# ------------------------------------------------------------------------------
+# Liberty models, timing reports and constraints
+# ------------------------------------------------------------------------------
+
+# One session a corner, from the flow's constraints, which time both modes.
+define handoff_lib_rules
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib: export STAGE_INPUT = $(abspath $(FINAL_DB))
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib: export LIB_FILES = $(HANDOFF_LIBS_$(1))
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib: export SPEF_INPUT = $(HANDOFF_DIR)/$(DESIGN_NAME)_$(HANDOFF_RC_$(1)).spef
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib: export SDC_FILE = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).sdc
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib: export LIBRARY_NAME = $(DESIGN_NAME)_$(1)
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib: export LIB_OUTPUT = $$(abspath $$@)
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib: $(FINAL_DB) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(HANDOFF_RC_$(1)).spef \
+    $(HANDOFF_LIBS_$(1)) $(SDC_INPUTS) flow/scripts/handoff_lib.tcl
+	$$(call handoff_openroad,flow/scripts/handoff_lib.tcl,lib_$(1),$$@)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib_rules,$(corner))))
+
+# $(1) mode, $(2) corner
+define handoff_timing_rules
+$(HANDOFF_DIR)/timing/$(1)_$(2).rpt: export STAGE_INPUT = $(abspath $(FINAL_DB))
+$(HANDOFF_DIR)/timing/$(1)_$(2).rpt: export LIB_FILES = $(HANDOFF_LIBS_$(2))
+$(HANDOFF_DIR)/timing/$(1)_$(2).rpt: export SPEF_INPUT = $(HANDOFF_DIR)/$(DESIGN_NAME)_$(HANDOFF_RC_$(2)).spef
+$(HANDOFF_DIR)/timing/$(1)_$(2).rpt: export SDC_FILE = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).$(1).sdc
+$(HANDOFF_DIR)/timing/$(1)_$(2).rpt: export MODE = $(1)
+$(HANDOFF_DIR)/timing/$(1)_$(2).rpt: export CORNER = $(2)
+$(HANDOFF_DIR)/timing/$(1)_$(2).rpt: export TIMING_NOTE = $(HANDOFF_TIMING_NOTE)
+$(HANDOFF_DIR)/timing/$(1)_$(2).rpt: export REPORT = $$(abspath $$@)
+$(HANDOFF_DIR)/timing/$(1)_$(2).rpt: export SDC_OUTPUT = $(if $(filter slow%,$(2)),$(HANDOFF_DIR)/$(DESIGN_NAME).$(1).sdc)
+$(HANDOFF_DIR)/timing/$(1)_$(2).rpt: $(FINAL_DB) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(HANDOFF_RC_$(2)).spef \
+    $(HANDOFF_LIBS_$(2)) $(SDC_INPUTS) flow/scripts/handoff_timing.tcl
+	$$(call handoff_openroad,flow/scripts/handoff_timing.tcl,timing_$(1)_$(2),$$@)
+	@grep -E '^(worst slack|tns)' $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow_1p08V_125C_eol fast_1p32V_m40C, \
+  $(eval $(call handoff_timing_rules,$(mode),$(corner)))))
+
+# Each mode's constraints are written resolved in its slow session, where the
+# port delays' reference pins are chosen.
+$(HANDOFF_DIR)/$(DESIGN_NAME).%.sdc: $(HANDOFF_DIR)/timing/%_slow_1p08V_125C_eol.rpt
+	@test -s $@ || { echo "handoff: $@ was not written"; exit 1; }
 
 endif
