@@ -579,9 +579,9 @@ ifeq ($(LEVEL),)
 # first, since the top's models and reports read the partition's models.
 # A failed trunk audit is kept and listed; a missing or unreadable report
 # fails the hand-off.
-.PHONY: handoff handoff-grade handoff-trunks
+.PHONY: handoff handoff-grade handoff-trunks check-handoff-cases
 
-handoff: gds-volume_matcher gds-nishio_fm abstract-volume_matcher
+handoff: check-handoff-cases gds-volume_matcher gds-nishio_fm abstract-volume_matcher
 	$(MAKE) LEVEL=volume_matcher handoff-views
 	$(MAKE) LEVEL=nishio_fm handoff-views
 	$(MAKE) handoff-grade
@@ -589,6 +589,11 @@ handoff: gds-volume_matcher gds-nishio_fm abstract-volume_matcher
 	$(PYTHON) scripts/handoff/write_manifest.py --handoff $(HANDOFF_ROOT) --levels $(HANDOFF_LEVELS) \
 	  --output $(HANDOFF_ROOT)/manifest.txt
 	@tail -3 $(HANDOFF_ROOT)/manifest.txt
+
+# The GDS check must fail on an empty, unplaced or missing block and on a
+# second top cell.
+check-handoff-cases:
+	tests/cases/handoff/run_cases.sh $(HANDOFF_ROOT)/cases
 
 handoff-grade: grade
 	@mkdir -p $(HANDOFF_ROOT)/grade

@@ -5,6 +5,7 @@
 
 import argparse
 import datetime
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -63,7 +64,8 @@ if missing:
 for level in arguments.levels:
     for corner in CORNERS:
         text = (handoff / level / f'{level}_{corner}.lib').read_text()
-        if f'library ({level}_{corner})' not in text or f'cell ({level})' not in text:
+        if not re.search(rf'^library \({level}_{corner}\)', text, re.M) or \
+                not re.search(rf'^\s*cell \("?{level}"?\)', text, re.M):
             print(f'handoff: {level}_{corner}.lib does not model {level} at {corner}')
             sys.exit(1)
 
