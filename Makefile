@@ -577,7 +577,7 @@ ifeq ($(LEVEL),)
 
 # The views are made from the final databases of both levels, the partition
 # first, since the top's models and reports read the partition's models.
-# A failed trunk audit is kept and listed; a missing or unreadable report
+# A failed trunk audit is kept and listed. A missing or unreadable report
 # fails the hand-off.
 .PHONY: handoff handoff-grade handoff-trunks check-handoff-cases
 
@@ -628,7 +628,7 @@ HANDOFF_RC_slow_1p08V_125C_eol = max
 HANDOFF_RC_typ_1p20V_25C       = nominal
 HANDOFF_RC_fast_1p32V_m40C     = min
 
-# Liberty of each corner; the top reads the partition's hand-off models.
+# Liberty of each corner, with the partition's hand-off models at the top
 PARTITION_HANDOFF = $(HANDOFF_ROOT)/volume_matcher
 ifeq ($(LEVEL),nishio_fm)
 HANDOFF_LIBS_slow_1p08V_125C_eol = $(SLOW_STDCELL_LIB) $(PARTITION_HANDOFF)/volume_matcher_slow_1p08V_125C_eol.lib
@@ -644,7 +644,7 @@ HANDOFF_BLOCKS =
 HANDOFF_TIMING_NOTE =
 endif
 
-# $(1) script, $(2) log, $(3) file that must not be empty; the rule exports
+# $(1) script, $(2) log, $(3) file that must not be empty. The rule exports
 # the script's inputs.
 define handoff_openroad
 	@mkdir -p $(HANDOFF_DIR)/logs $(@D)

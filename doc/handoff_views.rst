@@ -23,9 +23,9 @@ No.  View                         File                                Check
                                                                       block and SRAM present with geometry and
                                                                       placed as often as the DEFs give
 2    LEF abstract                 ``<level>.lef``                     size and pins read once
-3    Liberty models, 3 corners    ``<level>_<corner>.lib``            library and cell name of each corner;
+3    Liberty models, 3 corners    ``<level>_<corner>.lib``            library and cell name of each corner,
                                                                       the three corners compared by hand
-4    Netlist                      ``<level>.v``                       instances counted against the DEF;
+4    Netlist                      ``<level>.v``                       instances counted against the DEF,
                                                                       not simulated
 5    Netlist with supply pins     ``<level>.pg.v``                    supply connections counted
 6    SPEF, maximum and minimum    ``<level>_max.spef``,               partition compared with sign-off's own
@@ -98,7 +98,7 @@ register port crossings between ``reg_clk``     ``set_max_delay -ignore_clock_la
 and ``clk`` and the reset bounds (top)          the top's SDC, timed in the top's reports
 minimum pulse width of the clocks               the level's sign-off
 slew, capacitance and fanout limits of pins     the SDC's limits, applied by the integrator
-case analysis of the modes                      one model for both modes; the mode SDCs
+case analysis of the modes                      one model for both modes, and the mode SDCs
 on-chip variation                               folded into the arcs (derates 0.95 and 1.05)
 power                                           the level's sign-off power figures
 =============================================  ============================================

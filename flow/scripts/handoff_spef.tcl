@@ -29,7 +29,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # The kit's rules are nominal. The maximum and minimum corners scale the
 # capacitance alone, by the spread of the kit's other rule sets, as sign-off
-# does; resistance stays nominal.
+# does. Resistance stays nominal.
 set capacitance_scale [dict get {max 1.12 min 0.88 nominal 1.0} $::env(RC_CORNER)]
 adjust_rc -res_factor 1.0 -cc_factor $capacitance_scale -gndc_factor $capacitance_scale
 utl::report "RC corner $::env(RC_CORNER), capacitance scaled by $capacitance_scale"

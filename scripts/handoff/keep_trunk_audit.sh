@@ -12,7 +12,7 @@ fi
 report=$1/clock_trunk_audit.rpt
 log=$1/clock_trunk_audit.log
 
-# The audit's own result may be a failure; only a report that is missing or
+# The audit's own result may be a failure. Only a report that is missing or
 # that the audit did not finish stops the hand-off.
 if ! head -1 "$report" 2>/dev/null | grep -q "^Clock trunk audit of $2 "; then
   echo "handoff: no readable clock trunk audit of $2 in $report"

@@ -15,7 +15,7 @@ arguments = parser.parse_args()
 output = Path(arguments.output)
 output.mkdir(parents=True, exist_ok=True)
 
-# Block block_a holds two macros macro_a; the top places block_a twice.
+# Two macro_a in block_a, and block_a twice in the top
 layout = db.Layout()
 layout.dbu = 0.001
 metal = layout.layer(8, 0)
