@@ -4,8 +4,15 @@
 
 # Make runs this once a corner, since with several corners loaded every view
 # gets the slow corner's clock-to-output.
+# The SDC is read without its driving cell, which write_timing_model would
+# count into every arc, the clock tree path too. set_drive 0 afterwards does
+# not undo a driving cell.
 set ::clock_tree_built 1
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell { args } {}
 source $::env(FLOW_SCRIPTS)/load.tcl
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -46,9 +53,6 @@ if { $routed } {
   utl::report "model from the placed level, with a tree built in this session"
 }
 
-# The top drives these pins itself, so the model leaves the SDC's driving cell
-# out of its arcs.
-set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNERS) \
