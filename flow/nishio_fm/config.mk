@@ -27,7 +27,8 @@ PARTITION_VIEWS  = $(BUILD_DIR)/volume_matcher/abstract
 # Scripts that the shared stages source at the top only
 export STAGE_HELPERS = $(PROJECT_ROOT)/flow/scripts/partition_clock.tcl \
                        $(PROJECT_ROOT)/flow/scripts/partition_diodes.tcl \
-                       $(PROJECT_ROOT)/flow/scripts/partition_fence.tcl
+                       $(PROJECT_ROOT)/flow/scripts/partition_fence.tcl \
+                       $(PROJECT_ROOT)/flow/nishio_fm/channel_repeaters.tcl
 
 # The top's clock tree follows the partition's register latency.
 export PARTITION_CLOCK_REPORT = $(BUILD_DIR)/volume_matcher/reports/5_1_grt.rpt

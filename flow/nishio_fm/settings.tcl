@@ -82,6 +82,16 @@ set place_pad_global   0
 set place_pad_detail   0
 
 # ------------------------------------------------------------------------------
+# Channel repeaters
+# ------------------------------------------------------------------------------
+
+# A sg13g2_buf_4 keeps 600 um of Metal2 and Metal3 well inside the slew limit
+# with the estimate's margin, so a climb of the whole row takes three.
+set channel_repeater_cell    sg13g2_buf_4
+set channel_repeater_spacing 600.0
+set channel_repeater_inset   5.0
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
@@ -117,6 +127,7 @@ set clock_branch_turn      100.0
 set clock_pad_buffer        sg13g2_buf_2
 set clock_pad_delay         0.12
 set clock_pad_limit         80
+set clock_trim_limit        40
 set partition_clock_latency 2.82
 
 # The register clock gets a trunk of the same buffers up the register
@@ -135,6 +146,9 @@ set clock_trunk_layers   Metal4-Metal5
 set cts_setup_margin     0.2
 set cts_tns_end_percent  100
 set cts_hold_margin      0.1
+
+# A clock gate is moved to the middle of its loads from farther than this
+set clock_gate_reach     50.0
 
 set cts_gate_max_sinks   5
 set cts_gate_max_wire    50.0
@@ -155,9 +169,10 @@ set grt_setup_margin      0.0
 # inside a partition's outline
 set partition_legal_reach  {1000 700}
 
-# The top drives no SRAM pin, and a slew margin here put wire buffers deep
-# inside the partitions' outlines, beyond the legalizer's reach.
-set grt_slew_margin       0
+# Extracted routes came out up to 21% slower than the estimate, so the repair
+# holds a fifth of the limit in hand. Before the channel repeaters, this
+# margin put wire buffers deep inside the partitions' outlines.
+set grt_slew_margin       20
 set grt_cap_margin        0
 set grt_hold_margin       0.1
 set antenna_diode         sg13g2_antennanp

@@ -5,6 +5,11 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
+# The top plans the repeaters of wires that climb its channels
+if { [info exists channel_repeater_spacing] } {
+  source [file dirname $::env(LEVEL_SETTINGS)]/channel_repeaters.tcl
+}
+
 estimate_parasitics -placement
 
 repair_design
