@@ -103,6 +103,50 @@ utl::report [format "root wire of %.0f um to the middle of %d sinks, %d repeater
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# The placer leaves a gate beside the logic of its enable, and the register
+# bridge's access gate stood 455 um from the middle of its registers. The tree
+# builder buffers below the gate only, so the weak gate drove that wire alone
+# (0.54 ns of slew) and clocked those registers last of the chip. At the top a
+# gate farther than its reach from the middle of its loads is moved there
+# before the tree is built, and the enable wire takes the distance instead.
+if { [info exists clock_gate_reach] } {
+  set reach [expr {$clock_gate_reach * $dbu}]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != $::env(CLOCK_GATE_CELL) || [$inst isFixed]
+         || [$inst getGroup] != "NULL" } {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        incr loads
+      }
+    }
+    if { $loads == 0 } {
+      continue
+    }
+    set x [expr {round($x / $loads)}]
+    set y [expr {round($y / $loads)}]
+    lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if { $distance > $reach } {
+      $inst setLocation $x $y
+      utl::report [format "%s moved %.0f um to the middle of its %d loads" \
+        [$inst getName] [expr {$distance / $dbu}] $loads]
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
 

@@ -181,6 +181,90 @@ proc partition_clock::arrivals {} {
   return [list $pins [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]]
 }
 
+# The tree builder balances each clock gate's tree against the ungated
+# registers with chains of delay buffers, and split_leaves then adds a stage
+# of its own to some of them. The registers of the bridge's read gate and the
+# flash router's skid gate came out 0.23 ns after the top's mean, the latest
+# of the chip. A delay buffer, or a split buffer with a single load, whose
+# registers all lie more than half a pad after the mean is taken out, the
+# latest first and one at a time. A leaf that carried two gates 390 um apart
+# was split into one buffer each, which put both 0.17 ns after the mean.
+proc partition_clock::trim_delays {} {
+  estimate_parasitics -placement
+  for { set round 0 } { $round < $::clock_trim_limit } { incr round } {
+    set earliest {}
+    set flops {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $::clock_port] {
+      if { ![dict exists $corners slow] } {
+        continue
+      }
+      set value [expr {1e9 * [dict get $corners slow]}]
+      set iterm [sta::sta_to_db_pin $pin]
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
+      lappend flops $value
+      set net [$iterm getNet]
+      while { $net != "NULL" } {
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if { [$candidate isOutputSignal] } {
+            set driver [$candidate getInst]
+          }
+        }
+        if { $driver == "" } {
+          break
+        }
+        set name [$driver getName]
+        set removable [string match $::delay_buffer_pattern $name]
+        if { [string match clock_leaf_split_* $name] } {
+          set removable [expr {[llength [[[$driver findITerm X] getNet] getITerms]] == 2}]
+        }
+        if { $removable } {
+          if { ![dict exists $earliest $name] || $value < [dict get $earliest $name] } {
+            dict set earliest $name $value
+          }
+        }
+        set input [$driver findITerm A]
+        if { [[$driver getMaster] getName] == $::env(CLOCK_GATE_CELL) } {
+          set input [$driver findITerm CLK]
+        }
+        if { $input == "NULL" } {
+          break
+        }
+        set net [$input getNet]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+
+    set latest ""
+    set latest_value 0.0
+    dict for {name value} $earliest {
+      if { $value > $mean + $::clock_pad_delay / 2 && $value > $latest_value } {
+        set latest $name
+        set latest_value $value
+      }
+    }
+    if { $latest == "" } {
+      break
+    }
+    set buffer [$::block findInst $latest]
+    set output [[$buffer findITerm X] getNet]
+    set input [[$buffer findITerm A] getNet]
+    foreach iterm [$output getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    utl::report [format "%s taken out, its registers from %.3f ns against a mean of %.3f ns" \
+      $latest $latest_value $mean]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+  }
+}
+
 # The partition's mean register latency at the slow corner, from its own
 # global-route report where the flow gives one, else from the settings
 proc partition_clock::partition_latency {} {
@@ -233,6 +317,7 @@ proc partition_clock::pad { net name moved } {
 proc partition_clock::balance { hub_net } {
   variable branches
   split_leaves
+  trim_delays
   set latency [partition_latency]
 
   # Balanced on the default clock wire, the long branch to u_volume1 came out
