@@ -186,4 +186,6 @@ set antenna_ratio_margin  10
 # Plain fill only; the kit has no decap cell that keeps Metal1 clean.
 set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set droute_end_iteration   64
-set antenna_droute_rounds  3
+# The channel repeaters' long runs into the register bridge left one antenna
+# violation after the third round (46, 4, 2, 1 by round).
+set antenna_droute_rounds  5
