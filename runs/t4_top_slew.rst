@@ -103,7 +103,23 @@ path is not timed there.
 The first detailed route of T4 stopped with one antenna violation left after
 the third round (46, 4, 2 and 1 violations by round), on a repeater's run
 into the bridge (``channel_repeater_457_net`` to ``held_address[1]``). The
-top now allows five rounds.
+top now allows five rounds, and the second route ended with no marker after
+the fourth. The ECO stage's extraction of the routed database gives these
+lines.
+
+.. code-block:: text
+
+   routed database: 16 slew and 0 capacitance violations at the slow corner
+   u_result_merge/response_data[22]$_DFF_P_/D    1.000    1.090   -0.090 (VIOLATED)
+   u_volume1/result_data[16]               1.000    1.022   -0.022 (VIOLATED)
+   routed database: worst slew slack -0.090 ns
+
+S2 gave 42 pins and 1.41 ns at the same point. No remaining pin lies on a
+wire that climbs a channel. They are on nets in the middle channel and the
+top region that came out at least 25% slower than the estimate, which held
+every pin within 0.80 ns: two result merge nets into ``response_data``, the bridge's
+scan link from ``held_write_data[16]``, and three ``u_volume1`` result
+outputs whose weak partition driver reaches a top buffer about 480 um away.
 
 7 Not checked
 =============
