@@ -121,12 +121,37 @@ every pin within 0.80 ns: two result merge nets into ``response_data``, the brid
 scan link from ``held_write_data[16]``, and three ``u_volume1`` result
 outputs whose weak partition driver reaches a top buffer about 480 um away.
 
+The ECO stage then repaired those nets and routed again, but stopped with
+one antenna violation left after its fifth round (FLW-0186), so it wrote no
+database and the final stage did not run through ``make``. For the figures
+below, ``final.tcl`` was run by hand on the routed database (ECO left out),
+and ``signoff run --only parasitics,clocks,electrical`` was run on it in a
+folder of its own.
+
+The table below compares the routed top of S2b (sign-off and flat timing)
+with T4's routed database on the same checks.
+
+==========================================  ========================  ========================
+Figure (routed, slow)                       S2b                       T4 (ECO left out)
+==========================================  ========================  ========================
+Slew over 1.0 ns (``electrical``)           42 pins, 1.409 ns         16 pins, 1.090 ns
+Slew over 1.0 ns at typical                 2 pins, 1.144 ns          none
+Flat spread of the core clock               0.625 ns                  0.445 ns
+Flat latest arrival                         3.989 ns                  3.791 ns
+Flat worst clock slew                       0.543 ns (access root)    0.364 ns (partition)
+Flat setup WNS                              +0.220 ns                 +0.182 ns
+Flat hold WNS (fast)                        +0.025 ns                 +0.025 ns
+==========================================  ========================  ========================
+
+Flat timing passes all 32 items on T4, with the registers at 3.346 to
+3.791 ns and the latest in the result merge.
+
 7 Not checked
 =============
 
-The clock spread is judged on the top's own registers at the global route.
-S2b's flat spread was 0.15 ns wider than that of its global route, so T4's
-0.446 ns may still exceed 0.6 ns flat. The partition was not rebuilt: the
-new steps act only where the top's settings define ``channel_repeater_spacing``
-and ``clock_gate_reach``, and ``partition_clock.tcl`` is sourced at the top
-only.
+Only ``parasitics``, ``clocks`` and ``electrical`` of the sign-off were run
+on T4, on a final database that ``make`` did not build, so its slack, DRC,
+LVS and antenna checks were not run. The ECO's antenna stop is still open,
+and so are the 16 slew misses. The partition was not rebuilt. The new steps
+act only where the top's settings define ``channel_repeater_spacing`` and
+``clock_gate_reach``, and ``partition_clock.tcl`` is sourced at the top only.
