@@ -50,11 +50,10 @@ channel that it must climb: at its foot, at its head and evenly between.
 The channel is the one in which a pin deep inside the row already stands
 (a buffer of the timing-driven placer), and otherwise the one with the
 shortest run from the driver to the loads. Each far load is taken over by
-the last repeater that it lies beyond. In T4 185 wires got 534 repeaters,
-about 84 chains in each channel. Every stage that the repairs then see is
-a straight run through free rows, so the global route's repair can keep a
-fifth of the limit in hand (``grt_slew_margin 20``) without putting buffers
-inside a partition.
+the last repeater that it lies beyond. In T4 185 wires got 534 repeaters.
+Every stage that the repairs then see is a straight run through free rows,
+so the global route's repair can keep a fifth of the limit in hand
+(``grt_slew_margin 20``) without putting buffers inside a partition.
 
 4 Cause and fix of the clock misses
 ===================================
