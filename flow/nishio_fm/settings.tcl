@@ -169,10 +169,11 @@ set grt_setup_margin      0.0
 # inside a partition's outline
 set partition_legal_reach  {1000 700}
 
-# Extracted routes came out up to 21% slower than the estimate, so the repair
-# holds a fifth of the limit in hand. Before the channel repeaters, this
-# margin put wire buffers deep inside the partitions' outlines.
-set grt_slew_margin       20
+# Extracted routes came out up to 36% slower than the estimate (run T4, on
+# the nets from the partitions' result pins), so the repair holds 30% of the
+# limit in hand. Before the channel repeaters, a margin put wire buffers deep
+# inside the partitions' outlines.
+set grt_slew_margin       30
 set grt_cap_margin        0
 set grt_hold_margin       0.1
 set antenna_diode         sg13g2_antennanp
