@@ -407,11 +407,11 @@ $(eval $(call stage_report_rules,5_1_grt,grt))
 # Detailed route, final database, GDS
 # ------------------------------------------------------------------------------
 
-$(eval $(call stage_rules,route,5_2_route,flow/scripts/detail_route.tcl,$(B)/5_1_grt.odb))
+$(eval $(call stage_rules,route,5_2_route,flow/scripts/detail_route.tcl,$(B)/5_1_grt.odb,flow/scripts/trunk_route.tcl))
 
 # The ECO repairs what extraction shows over the slew and capacitance limits,
 # and copies the routed database when nothing is.
-$(eval $(call stage_rules,eco,5_3_eco,flow/scripts/eco.tcl,$(B)/5_2_route.odb))
+$(eval $(call stage_rules,eco,5_3_eco,flow/scripts/eco.tcl,$(B)/5_2_route.odb,flow/scripts/trunk_route.tcl))
 
 FINAL_DB  = $(B)/6_final.odb
 FINAL_DEF = $(B)/6_final.def

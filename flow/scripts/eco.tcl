@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(GRADE_DIR)/grade.tcl
+source $::env(FLOW_SCRIPTS)/trunk_route.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_trunk_layers
@@ -84,6 +85,10 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# The repair leaves the clock nets alone, so the trunks keep their routes and
+# are held as fixed metal while the rest is routed again.
+hold_trunks [trunk_nets]
+
 # Every signal net is routed again from its guides, because the detailed
 # router does not take up its own routes again. With the changed nets alone
 # cleared it stopped with DRT-1010 at off-track macro and port pins, and with
@@ -129,6 +134,10 @@ if { $violations > 0 } {
   utl::error FLW 187 "$violations placement violations after the ECO"
 }
 
+# The antenna check skips special nets, so the trunks are checked here again.
+release_trunks
+set trunk_antennas [check_antennas -report_file $reports/5_3_eco_antenna_released.rpt]
+
 # An ECO that leaves markers, no fewer violations or a worse slew is set
 # aside, and the routed database goes on unchanged. At the top, repair buffers
 # in the blocked channels were legalized far from their nets, and one ECO
@@ -142,11 +151,13 @@ if { $markers == 0 } {
   set violations_after [electrical_violations "after the ECO"]
   set worst_after $worst_slew_slack
 }
-if { $markers > 0 || $violations_after >= $violations_before || $worst_after < $worst_before } {
+if { $markers > 0 || $trunk_antennas > 0 || $violations_after >= $violations_before
+     || $worst_after < $worst_before } {
   write_db [file rootname [file rootname $::env(STAGE_OUTPUT)]]_rejected.odb
-  utl::warn FLW 188 [format "ECO rejected (%d markers, %d violations against %d before,\
-    worst slew slack %.3f ns against %.3f ns), so the routed database goes on unchanged" \
-    $markers $violations_after $violations_before $worst_after $worst_before]
+  utl::warn FLW 188 [format "ECO rejected (%d markers, %d trunk antennas, %d violations\
+    against %d before, worst slew slack %.3f ns against %.3f ns), so the routed database\
+    goes on unchanged" $markers $trunk_antennas $violations_after $violations_before \
+    $worst_after $worst_before]
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
   file mtime $::env(STAGE_OUTPUT) [clock seconds]
   exit
