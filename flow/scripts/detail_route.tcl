@@ -39,13 +39,18 @@ if { ![grt::have_routes] } {
 set reports [file join [file dirname $::env(STAGE_OUTPUT)] reports]
 file mkdir $reports
 
+# The placement check is left until the trunks are released, since it takes
+# their held boxes over the cell pins for blocked layers (DPL-0010).
 proc fill_rows {} {
   filler_placement $::fill_cells
+  global_connect
+}
+
+proc check_rows {} {
   set violations [check_placement -verbose]
   if { $violations > 0 } {
     utl::error FLW 182 "$violations placement violations after fill"
   }
-  global_connect
 }
 
 proc fix_antennas { label route } {
@@ -74,6 +79,7 @@ proc fix_antennas { label route } {
 # it back before routing again.
 if { [info exists ::env(TRUNK_SESSION)] } {
   fill_rows
+  check_rows
 
   proc route_trunks { round } {
     set ::trunk_markers [route_trunks_alone [trunk_nets] $::reports/5_2_trunks_drc_$round.rpt]
@@ -119,6 +125,7 @@ if { $markers > 0 } {
 
 # The antenna check skips special nets, so the trunks are checked here again.
 release_trunks
+check_rows
 set violations [check_antennas -report_file $reports/5_2_route_antenna_released.rpt]
 if { $violations > 0 } {
   write_db ${stage_root}_failed.odb

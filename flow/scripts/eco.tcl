@@ -127,16 +127,18 @@ while { [check_antennas -report_file $reports/5_3_eco_antenna_$round.rpt] > 0 } 
   route_detail $round
 }
 
+# The antenna check skips special nets, so the trunks are checked here again.
+# The placement check takes held boxes over cell pins for blocked layers, so
+# it follows the release.
+release_trunks
+set trunk_antennas [check_antennas -report_file $reports/5_3_eco_antenna_released.rpt]
+
 filler_placement $fill_cells
 global_connect
 set violations [check_placement -verbose]
 if { $violations > 0 } {
   utl::error FLW 187 "$violations placement violations after the ECO"
 }
-
-# The antenna check skips special nets, so the trunks are checked here again.
-release_trunks
-set trunk_antennas [check_antennas -report_file $reports/5_3_eco_antenna_released.rpt]
 
 # An ECO that leaves markers, no fewer violations or a worse slew is set
 # aside, and the routed database goes on unchanged. At the top, repair buffers

@@ -145,6 +145,30 @@ proc clear_access_points {} {
 # Hold and release
 # ------------------------------------------------------------------------------
 
+# The path iterator leaves out the router's patches (RECT after a point), which
+# fill out the minimum area of the Metal2 and Metal3 pads in a via stack, so
+# they are read from the wire's own codes: PATH (0) gives the layer, X (4) and
+# Y (5) the point and RECT (14) four offsets from it.
+proc wire_patches { wire } {
+  set patches {}
+  set count [$wire length]
+  for { set i 0 } { $i < $count } { incr i } {
+    set value [$wire getData $i]
+    switch [expr {[$wire getOpcode $i] & 0x1f}] {
+      0 { set layer [odb::dbTechLayer_getTechLayer $::tech $value] }
+      4 { set x $value }
+      5 { set y $value }
+      14 {
+        lappend patches [list $layer \
+          [expr {$x + $value}] [expr {$y + [$wire getData [expr {$i + 1}]]}] \
+          [expr {$x + [$wire getData [expr {$i + 2}]]}] [expr {$y + [$wire getData [expr {$i + 3}]]}]]
+        incr i 3
+      }
+    }
+  }
+  return $patches
+}
+
 # Each trunk's wire is copied into SWire boxes and the net is made special,
 # so that the router keeps clear of it and never rewrites it. Boxes on the
 # trunk layers are widened by one minimum spacing on each side, so that other
@@ -188,6 +212,10 @@ proc hold_trunks { trunks } {
         }
         incr boxes
       }
+    }
+    foreach patch [wire_patches $wire] {
+      odb::dbSBox_create $swire {*}$patch STRIPE
+      incr boxes
     }
     $wire detach
     $net setSpecial
