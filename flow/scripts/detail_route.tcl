@@ -99,7 +99,7 @@ if { [info exists ::env(TRUNK_SESSION)] } {
 # Detailed route
 # ------------------------------------------------------------------------------
 
-hold_trunks [trunk_nets]
+hold_trunks [trunk_boxes [trunk_nets]]
 
 proc route_detail { round } {
   detailed_route \

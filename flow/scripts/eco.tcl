@@ -17,6 +17,17 @@ file mkdir $reports
 # Extraction
 # ------------------------------------------------------------------------------
 
+set trunk_boxes [trunk_boxes [trunk_nets]]
+
+# Extraction orders the wires and drops the router's via-stack patches from
+# them, so a copy of each trunk's wire is kept to go back on its net.
+set trunk_wires {}
+dict for {net boxes} $trunk_boxes {
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  dict set trunk_wires $net $copy
+}
+
 # The routed nets are extracted with the kit's rules and timed at the slow
 # corner, where the slew and capacitance limits bind.
 define_process_corner -ext_model_index 0 X
@@ -85,10 +96,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The repair leaves the clock nets alone, so the trunks keep their routes and
-# are held as fixed metal while the rest is routed again.
-hold_trunks [trunk_nets]
-
 # Every signal net is routed again from its guides, because the detailed
 # router does not take up its own routes again. With the changed nets alone
 # cleared it stopped with DRT-1010 at off-track macro and port pins, and with
@@ -96,13 +103,17 @@ hold_trunks [trunk_nets]
 set rerouted 0
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if { ![$net isSpecial] && $wire != "NULL" } {
+  if { ![$net isSpecial] && $wire != "NULL" && ![dict exists $trunk_boxes $net] } {
     odb::dbWire_destroy $wire
     incr rerouted
   }
 }
 utl::report "$rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+
+# The repair leaves the clock nets alone, so the trunks keep their routes and
+# are held as fixed metal while the rest is routed again.
+hold_trunks $trunk_boxes
 
 # ------------------------------------------------------------------------------
 # Detailed route, antennas, fill
@@ -163,6 +174,11 @@ if { $markers > 0 || $trunk_antennas > 0 || $violations_after >= $violations_bef
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
   file mtime $::env(STAGE_OUTPUT) [clock seconds]
   exit
+}
+
+dict for {net copy} $trunk_wires {
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
 }
 
 report_design_area

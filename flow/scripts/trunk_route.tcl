@@ -172,23 +172,23 @@ proc wire_patches { wire } {
 # Each trunk's wire is copied into SWire boxes and the net is made special,
 # so that the router keeps clear of it and never rewrites it. Boxes on the
 # trunk layers are widened by one minimum spacing on each side, so that other
-# wires keep the rule's double spacing. The router destroys the dbWire of
-# every net when it writes its result, special nets included, so the wire is
-# detached for the route and attached again at release.
-proc hold_trunks { trunks } {
+# wires keep the rule's double spacing. The boxes are read before any
+# extraction, which orders the wires and loses the patches. The router
+# destroys the dbWire of every net when it writes its result, special nets
+# included, so the wire is detached for the route and attached again at
+# release.
+proc trunk_boxes { trunks } {
   set trunk_layers [split $::clock_trunk_layers -]
   set iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
-  set ::held_trunks {}
-  set ::held_trunk_guides [set_guides_aside $trunks]
-  set boxes 0
+  set boxes {}
   foreach net $trunks {
     set wire [$net getWire]
     if { $wire == "NULL" } {
       utl::error FLW 191 "trunk [$net getName] has no wire to hold"
     }
-    set swire [odb::dbSWire_create $net ROUTED]
+    set net_boxes {}
     $iterator begin $wire
     while { [$iterator getNextPath $path] } {
       while { [$iterator getNextShape $path_shape] } {
@@ -199,29 +199,43 @@ proc hold_trunks { trunks } {
           if { $via == "NULL" } {
             set via [$shape getVia]
           }
-          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+          lappend net_boxes [list $via [$point getX] [$point getY] NONE]
         } else {
           set layer [$path_shape cget -layer]
           set margin 0
           if { [lsearch -exact $trunk_layers [$layer getName]] >= 0 } {
             set margin [$layer getSpacing]
           }
-          odb::dbSBox_create $swire $layer \
+          lappend net_boxes [list $layer \
             [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
-            [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}] STRIPE
+            [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}] STRIPE]
         }
-        incr boxes
       }
     }
     foreach patch [wire_patches $wire] {
-      odb::dbSBox_create $swire {*}$patch STRIPE
-      incr boxes
+      lappend net_boxes [concat $patch STRIPE]
     }
+    dict set boxes $net $net_boxes
+  }
+  return $boxes
+}
+
+proc hold_trunks { boxes } {
+  set ::held_trunks {}
+  set ::held_trunk_guides [set_guides_aside [dict keys $boxes]]
+  set count 0
+  dict for {net net_boxes} $boxes {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach box $net_boxes {
+      odb::dbSBox_create $swire {*}$box
+      incr count
+    }
+    set wire [$net getWire]
     $wire detach
     $net setSpecial
     lappend ::held_trunks [list $net $wire $swire]
   }
-  utl::report "held [llength $::held_trunks] trunks in $boxes boxes, [special_count] special nets"
+  utl::report "held [llength $::held_trunks] trunks in $count boxes, [special_count] special nets"
 }
 
 proc release_trunks {} {
