@@ -1,6 +1,6 @@
-==========================================
+============================================
 R5: clock trunks routed on Metal4 and Metal5
-==========================================
+============================================
 
 1 Runs
 ======
@@ -101,3 +101,37 @@ iterations with the trunks held in 20,142 boxes. At the top the trunk
 session routed 325 trunks (56,411 um, 5,143 vias) with no marker, and the
 main route, with the trunks held in 10,540 boxes, reached no marker in four
 iterations and two antenna rounds (28 and 2 nets).
+
+The top's figures are from ``build/nishio_fm/6_final.odb`` and its sign-off
+run. The ECO found 36 slew violations on the routed database, repaired and
+routed again with no marker and no trunk antenna, and was set aside because
+it left 42 violations and a worst slew slack of -3.735 ns, as in S2b. The
+final database is therefore the routed one.
+
+================================  ==================  ==================
+Top                               S2b                 R5
+================================  ==================  ==================
+trunk nets failing the audit      166 of 325          0 of 325
+trunk Metal2 / Metal3 (um)        744 / 1,817         0 / 0
+trunk Metal4 / Metal5 (um)        31,098 / 22,454     32,330 / 23,936
+route markers                     0                   0
+route stage wall time             784 s               541 s
+ECO stage wall time               802 s               451 s
+setup slack, slow, func           +0.106 ns           +0.181 ns
+hold slack, worst corner          +0.057 ns           +0.061 ns
+clock skew, slow                  0.604 ns            0.583 ns
+slew at slow (electrical)         42 pins, 1.409 ns   36 pins, 1.429 ns
+routing, antenna, slack checks    pass                pass
+================================  ==================  ==================
+
+5 Not checked
+=============
+
+Only the timing, electrical, routing and antenna checks of sign-off were
+run, so DRC, LVS, IR drop and the flat timing across both levels are
+unchecked on these databases. The top still reads the partition's abstract
+of S2, built before the trunks moved, and the partition's abstract was not
+rebuilt. The electrical miss of the top is the open slew item on the channel
+wires and did not come from this change. Because the ECO of both levels was
+set aside or had nothing to repair, no ECO result with held trunks has been
+written and checked yet.
