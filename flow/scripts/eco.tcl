@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(GRADE_DIR)/grade.tcl
+source $::env(FLOW_SCRIPTS)/trunk_route.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_trunk_layers
@@ -15,6 +16,17 @@ file mkdir $reports
 # ------------------------------------------------------------------------------
 # Extraction
 # ------------------------------------------------------------------------------
+
+set trunk_boxes [trunk_boxes [trunk_nets]]
+
+# Extraction orders the wires and drops the router's via-stack patches from
+# them, so a copy of each trunk's wire is kept to go back on its net.
+set trunk_wires {}
+dict for {net boxes} $trunk_boxes {
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  dict set trunk_wires $net $copy
+}
 
 # The routed nets are extracted with the kit's rules and timed at the slow
 # corner, where the slew and capacitance limits bind.
@@ -91,13 +103,17 @@ foreach inst $locked {
 set rerouted 0
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if { ![$net isSpecial] && $wire != "NULL" } {
+  if { ![$net isSpecial] && $wire != "NULL" && ![dict exists $trunk_boxes $net] } {
     odb::dbWire_destroy $wire
     incr rerouted
   }
 }
 utl::report "$rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+
+# The repair leaves the clock nets alone, so the trunks keep their routes and
+# are held as fixed metal while the rest is routed again.
+hold_trunks $trunk_boxes
 
 # ------------------------------------------------------------------------------
 # Detailed route, antennas, fill
@@ -122,6 +138,12 @@ while { [check_antennas -report_file $reports/5_3_eco_antenna_$round.rpt] > 0 } 
   route_detail $round
 }
 
+# The antenna check skips special nets, so the trunks are checked here again.
+# The placement check takes held boxes over cell pins for blocked layers, so
+# it follows the release.
+release_trunks
+set trunk_antennas [check_antennas -report_file $reports/5_3_eco_antenna_released.rpt]
+
 filler_placement $fill_cells
 global_connect
 set violations [check_placement -verbose]
@@ -142,14 +164,21 @@ if { $markers == 0 } {
   set violations_after [electrical_violations "after the ECO"]
   set worst_after $worst_slew_slack
 }
-if { $markers > 0 || $violations_after >= $violations_before || $worst_after < $worst_before } {
+if { $markers > 0 || $trunk_antennas > 0 || $violations_after >= $violations_before
+     || $worst_after < $worst_before } {
   write_db [file rootname [file rootname $::env(STAGE_OUTPUT)]]_rejected.odb
-  utl::warn FLW 188 [format "ECO rejected (%d markers, %d violations against %d before,\
-    worst slew slack %.3f ns against %.3f ns), so the routed database goes on unchanged" \
-    $markers $violations_after $violations_before $worst_after $worst_before]
+  utl::warn FLW 188 [format "ECO rejected (%d markers, %d trunk antennas, %d violations\
+    against %d before, worst slew slack %.3f ns against %.3f ns), so the routed database\
+    goes on unchanged" $markers $trunk_antennas $violations_after $violations_before \
+    $worst_after $worst_before]
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
   file mtime $::env(STAGE_OUTPUT) [clock seconds]
   exit
+}
+
+dict for {net copy} $trunk_wires {
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
 }
 
 report_design_area
