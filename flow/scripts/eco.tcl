@@ -128,14 +128,14 @@ proc route_detail { round } {
 
 route_detail 0
 
+# Antennas left after the last round set the ECO aside below, like markers.
 set round 0
-while { [check_antennas -report_file $reports/5_3_eco_antenna_$round.rpt] > 0 } {
+set antennas [check_antennas -report_file $reports/5_3_eco_antenna_$round.rpt]
+while { $antennas > 0 && $round < $antenna_droute_rounds } {
   incr round
-  if { $round > $antenna_droute_rounds } {
-    utl::error FLW 186 "antenna violations remain after $antenna_droute_rounds rounds"
-  }
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
   route_detail $round
+  set antennas [check_antennas -report_file $reports/5_3_eco_antenna_$round.rpt]
 }
 
 # The antenna check skips special nets, so the trunks are checked here again.
@@ -164,12 +164,12 @@ if { $markers == 0 } {
   set violations_after [electrical_violations "after the ECO"]
   set worst_after $worst_slew_slack
 }
-if { $markers > 0 || $trunk_antennas > 0 || $violations_after >= $violations_before
+if { $markers > 0 || $antennas > 0 || $trunk_antennas > 0 || $violations_after >= $violations_before
      || $worst_after < $worst_before } {
   write_db [file rootname [file rootname $::env(STAGE_OUTPUT)]]_rejected.odb
-  utl::warn FLW 188 [format "ECO rejected (%d markers, %d trunk antennas, %d violations\
+  utl::warn FLW 188 [format "ECO rejected (%d markers, %d antennas, %d trunk antennas, %d violations\
     against %d before, worst slew slack %.3f ns against %.3f ns), so the routed database\
-    goes on unchanged" $markers $trunk_antennas $violations_after $violations_before \
+    goes on unchanged" $markers $antennas $trunk_antennas $violations_after $violations_before \
     $worst_after $worst_before]
   file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
   file mtime $::env(STAGE_OUTPUT) [clock seconds]
