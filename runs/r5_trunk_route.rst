@@ -88,14 +88,15 @@ trunk Metal2 / Metal3 (um)        2,085 / 3,527       0 / 0
 trunk Metal4 / Metal5 (um)        27,718 / 39,641     30,534 / 42,650
 route markers                     0                   0
 antenna rounds                    1                   1
-route stage wall time             697 s               478 s
+route stage wall time             697 s               478 to 523 s
 setup slack, slow, func           +0.315 ns           +0.322 ns
 hold slack, worst corner          +0.025 ns (fast)    +0.028 ns (fast)
 clock skew, slow                  0.257 ns            0.268 ns
 routing, antenna, timing checks   pass                pass
 ================================  ==================  ==================
 
-The trunk session of the partition routed 762 trunks (73,184 um, 9,924
+The partition was routed twice with the final scripts and gave the same
+figures. The trunk session of the partition routed 762 trunks (73,184 um, 9,924
 vias) with no marker, and the main route then reached no marker in four
 iterations with the trunks held in 20,142 boxes. At the top the trunk
 session routed 325 trunks (56,411 um, 5,143 vias) with no marker, and the
