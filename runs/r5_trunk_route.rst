@@ -95,7 +95,7 @@ clock skew, slow                  0.257 ns            0.268 ns
 routing, antenna, timing checks   pass                pass
 ================================  ==================  ==================
 
-The partition was routed twice with the final scripts and gave the same
+The partition was routed again after the ECO change to the scripts and gave the same
 figures. The trunk session of the partition routed 762 trunks (73,184 um, 9,924
 vias) with no marker, and the main route then reached no marker in four
 iterations with the trunks held in 20,142 boxes. At the top the trunk
