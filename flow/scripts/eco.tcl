@@ -151,6 +151,18 @@ if { $violations > 0 } {
   utl::error FLW 187 "$violations placement violations after the ECO"
 }
 
+# The trunks get their own wires back, and the result is written before it is
+# extracted again, because extraction orders every wire and drops the
+# router's via-stack patches from it. In S2 an accepted ECO written after
+# that extraction left minimum-area markers that the router had not seen.
+dict for {net copy} $trunk_wires {
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+}
+report_design_area
+set candidate [file rootname [file rootname $::env(STAGE_OUTPUT)]]_candidate.odb
+write_db $candidate
+
 # An ECO that leaves markers, no fewer violations or a worse slew is set
 # aside, and the routed database goes on unchanged. At the top, repair buffers
 # in the blocked channels were legalized far from their nets, and one ECO
@@ -166,7 +178,7 @@ if { $markers == 0 } {
 }
 if { $markers > 0 || $antennas > 0 || $trunk_antennas > 0 || $violations_after >= $violations_before
      || $worst_after < $worst_before } {
-  write_db [file rootname [file rootname $::env(STAGE_OUTPUT)]]_rejected.odb
+  file rename -force $candidate [file rootname [file rootname $::env(STAGE_OUTPUT)]]_rejected.odb
   utl::warn FLW 188 [format "ECO rejected (%d markers, %d antennas, %d trunk antennas, %d violations\
     against %d before, worst slew slack %.3f ns against %.3f ns), so the routed database\
     goes on unchanged" $markers $antennas $trunk_antennas $violations_after $violations_before \
@@ -176,10 +188,5 @@ if { $markers > 0 || $antennas > 0 || $trunk_antennas > 0 || $violations_after >
   exit
 }
 
-dict for {net copy} $trunk_wires {
-  odb::dbWire_destroy [$net getWire]
-  $copy attach $net
-}
-
-report_design_area
-write_db $::env(STAGE_OUTPUT)
+file rename -force $candidate $::env(STAGE_OUTPUT)
+file mtime $::env(STAGE_OUTPUT) [clock seconds]
