@@ -261,3 +261,53 @@ cell area without macros.
      - 0
      - 264,360
      - ``s2_release.rst``
+   * - T4
+     - nishio_fm
+     - detailed route; sign-off parasitics, clocks and electrical only
+     - +0.053 (global route)
+     - not read
+     - +0.101 (fast, global route)
+     - 0
+     - 0
+     - not read
+     - ``t4_top_slew.rst``
+   * - R5
+     - volume_matcher
+     - GDS; sign-off timing, electrical, routing and antenna only
+     - +0.322
+     - 0
+     - +0.028 (fast)
+     - 0
+     - 0
+     - not read
+     - ``r5_trunk_route.rst``
+   * - R5
+     - nishio_fm
+     - GDS; sign-off timing, electrical, routing and antenna only
+     - +0.181
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0
+     - not read
+     - ``r5_trunk_route.rst``
+   * - A1
+     - both
+     - clock trunk audit with spacing on the S2 and S2b databases
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - ``a1_trunk_spacing.rst``
+   * - H4
+     - both
+     - hand-off views from the S2 and S2b databases
+     - +0.315, +0.106
+     - 0
+     - +0.025, +0.057 (fast)
+     - not read
+     - not run
+     - not read
+     - ``h4_handoff.rst``
