@@ -192,6 +192,11 @@ signoff: gds-volume_matcher gds-nishio_fm routed-picture-volume_matcher routed-p
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
+# The whole chip: partitions with their SRAMs, and the top's own cells
+.PHONY: chip-picture
+chip-picture: final-volume_matcher final-nishio_fm abstract-volume_matcher
+	$(MAKE) LEVEL=nishio_fm chip-picture-draw
+
 SIGNOFF_LEVELS = signoff-volume_matcher signoff-nishio_fm
 
 $(SIGNOFF_LEVELS): signoff-%: grade
@@ -462,11 +467,10 @@ $(ROUTED_PICTURE): $(B)/6_picture.stamp
 	  > $(B)/logs/routed_picture.log 2>&1 || { tail -20 $(B)/logs/routed_picture.log; exit 1; }
 	@ls -l $@
 
-# The whole chip: partitions with their SRAMs, and the top's own cells
 CHIP_PICTURE = runs/pictures/nishio_fm_chip.png
 
-.PHONY: chip-picture
-chip-picture: final-volume_matcher final-nishio_fm abstract-volume_matcher
+.PHONY: chip-picture-draw
+chip-picture-draw:
 	@mkdir -p $(dir $(CHIP_PICTURE)) $(BUILD)/nishio_fm/logs
 	klayout -zz -r flow/scripts/chip_picture.py -rd top_def=$(abspath $(BUILD)/nishio_fm/6_final.def) \
 	  -rd partition_def=$(abspath $(BUILD)/volume_matcher/6_final.def) -rd width=1100 \
