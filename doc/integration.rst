@@ -29,7 +29,7 @@ given in section 6.2 of the specification.
 
 The signal pins of the top are listed below by edge and layer, as
 ``scripts/integration/pin_map.tcl`` reads them from the final database of
-run S2b. Positions are pin centres along the edge.
+run S5. Positions are pin centres along the edge.
 
 ====================  ===========================  =========  =====  ========================
 Port group            Edge                         Layer      Bits   Position (um)
@@ -61,7 +61,7 @@ first.
 
 The partition is a rectangle of 1,804.80 um by 1,126.44 um (2.0330 mm2,
 aspect 1.6022). Its 85 signal pins form one cluster on Metal2 at the east end
-of its north edge, as listed below from the final database of run S2. The
+of its north edge, as listed below from the final database of run S5. The
 top places it in R0 (``u_volume0``, ``u_volume2``) and MY (``u_volume3``,
 ``u_volume1``).
 
@@ -107,9 +107,10 @@ Level               Grid                                   Supply pins
 The top joins each partition's TopMetal1 straps from its own TopMetal2
 straps. The requirement of 2% static IR drop per rail is shared between the
 levels, because their drops add: 1% for the partition from its TopMetal1
-pins and 1% for the top from its TopMetal2 pins. Run S2 gave 0.037% in the
-partition and run S2b 0.542% at the top, so a partition cell sees at most
-0.58% of the supply below nominal, against 2%. Integration must hold its own
+pins and 1% for the top from its TopMetal2 pins. Run S5 gave 0.038% in the
+partition and 0.481% at the top, so a partition cell sees at most 0.52% of
+the supply below nominal, against 2%. The top's drop peaks at the junction
+of the L, the point furthest from its feeds. Integration must hold its own
 drop at the top's TopMetal2 pins within what is left of its chip budget.
 
 4 Clocks
@@ -140,17 +141,21 @@ the partition's timing model and are estimates; the flat figures do not.
 ==========================================  =========  =========  =========  ==========
 Figure                                      slow       typical    fast       Run
 ==========================================  =========  =========  =========  ==========
-partition ``clk`` mean insertion            2.471 ns   1.452 ns   0.982 ns   S2
-partition ``clk`` skew                      0.257 ns                         S2
-top ``clk`` mean insertion (estimate)       3.633 ns   2.133 ns   1.438 ns   S2b
-top ``reg_clk`` mean insertion              1.481 ns   0.878 ns   0.595 ns   S2b
-``clk`` latest arrival, both levels         4.225 ns   2.459 ns   1.634 ns   S2b flat
-``clk`` spread, both levels                 0.625 ns   0.331 ns   0.198 ns   S2b flat
+partition ``clk`` mean insertion            2.465 ns   1.450 ns   0.982 ns   S5
+partition ``clk`` skew                      0.268 ns                         S5
+top ``clk`` mean insertion (estimate)       3.639 ns   2.140 ns   1.447 ns   S5
+top ``reg_clk`` mean insertion              1.428 ns   0.850 ns   0.580 ns   S5
+``clk`` latest arrival, both levels         4.128 ns   2.421 ns   1.633 ns   S5 flat
+``clk`` spread, both levels                 0.543 ns   0.300 ns   0.201 ns   S5 flat
+``reg_clk`` spread                          0.141 ns   0.084 ns   0.048 ns   S5 flat
+worst clock transition, both levels         0.351 ns   0.199 ns   0.149 ns   S5 flat
 ==========================================  =========  =========  =========  ==========
 
 The limits are 0.6 ns of spread and 5.1 ns of insertion delay over both
-levels, and 0.5 ns of transition at every clock-tree pin. The spread at the
-slow corner misses its limit by 25 ps (section 9).
+levels, and 0.5 ns of transition at every clock-tree pin, and every figure
+meets them. The SRAM clock pins are clocked 0.5 to 0.9 ns ahead of the mean
+of the flip-flops at the slow corner, which gives their read paths that
+time.
 
 5 Port budgets
 ==============
@@ -202,7 +207,7 @@ each reset alone is given in section 2 of the interface document.
 ======
 
 The design has 20 mux-D scan chains, 16 in the partitions (four each) and
-four in the top. The table below gives them as stitched in run S2b.
+four in the top. The table below gives them as stitched in run S5.
 
 ===============  ==================  =================  ===========  ================
 Chains           Ports               Flip-flops each    Clock        Where
@@ -220,7 +225,7 @@ and passes each reset synchronizer's raw input, so shifted data never resets
 a level. In operation both are 0. The longest chain takes 1,157 shift cycles.
 No chain mixes ``clk`` and ``reg_clk``, and none ends on a synchronizer's
 first stage. The scan shift simulation of every chain through both final
-netlists passed in run S2b.
+netlists passed in run S5.
 
 8 Hand-off views
 ================
@@ -341,21 +346,21 @@ source.
 The reports are timed in OpenSTA inside OpenROAD on the final routed
 databases with the hand-off SPEF. The top's figures rest on the partition's
 Liberty models and are estimates. The figures below come from the final
-databases of runs S2 (partition) and S2b (top), and each equals the figure
-that sign-off gave for the same mode and corner. The total negative slack
+databases of run S5, and each setup figure and each fast-corner hold figure
+equals the one that sign-off gave for the same mode and corner. The total negative slack
 is 0 in every report. Slack is in ns.
 
 ================  =====  ===================  ===========  ==========
 Level             Mode   Corner               Setup WNS    Hold WNS
 ================  =====  ===================  ===========  ==========
-volume_matcher    func   slow_1p08V_125C_eol  0.315        0.130
-volume_matcher    func   fast_1p32V_m40C      0.896        0.025
-volume_matcher    shift  slow_1p08V_125C_eol  33.374       0.130
-volume_matcher    shift  fast_1p32V_m40C      34.051       0.025
-nishio_fm         func   slow_1p08V_125C_eol  0.106 (est)  0.209 (est)
-nishio_fm         func   fast_1p32V_m40C      2.390 (est)  0.057 (est)
-nishio_fm         shift  slow_1p08V_125C_eol  3.146 (est)  0.209 (est)
-nishio_fm         shift  fast_1p32V_m40C      6.797 (est)  0.057 (est)
+volume_matcher    func   slow_1p08V_125C_eol  0.322        0.144
+volume_matcher    func   fast_1p32V_m40C      0.895        0.028
+volume_matcher    shift  slow_1p08V_125C_eol  33.412       0.144
+volume_matcher    shift  fast_1p32V_m40C      34.050       0.028
+nishio_fm         func   slow_1p08V_125C_eol  0.309 (est)  0.268 (est)
+nishio_fm         func   fast_1p32V_m40C      2.446 (est)  0.063 (est)
+nishio_fm         shift  slow_1p08V_125C_eol  1.783 (est)  0.268 (est)
+nishio_fm         shift  fast_1p32V_m40C      6.360 (est)  0.063 (est)
 ================  =====  ===================  ===========  ==========
 
 8.6 Checks and open items
@@ -371,8 +376,8 @@ macro, an unplaced macro, a missing block and a second top cell), which
 ===================================  ======  ===========
 Cell                                 Placed  Shapes
 ===================================  ======  ===========
-``nishio_fm``                        1       441,211
-``volume_matcher``                   4       283,365
+``nishio_fm``                        1       451,793
+``volume_matcher``                   4       284,403
 ``RM_IHPSG13_1P_512x64_c2_bm_bist``  8       7,720
 ``RM_IHPSG13_2P_512x32_c2_bm_bist``  8       9,420
 ===================================  ======  ===========
@@ -382,17 +387,14 @@ The results of the other checks are listed below.
 =============================  ====================================================
 Check                          Result
 =============================  ====================================================
-grade check                    PASS, 196,709 values compared, 0 failures
-clock trunk audit, partition   FAIL, 527 of 762 trunk nets
-clock trunk audit, top         FAIL, 166 of 325 trunk nets
+grade check                    PASS, 196,712 values compared, 0 failures
+clock trunk audit, partition   PASS, 762 trunk nets, 4,276 segments on Metal4/Metal5
+clock trunk audit, top         PASS, 310 trunk nets, 2,319 segments on Metal4/Metal5
 =============================  ====================================================
 
-The clock trunk audit fails at both levels, because the detailed router
-takes Metal2 and Metal3 for parts of the trunks. The hand-off keeps each
-level's report and lists its result, and it stops only when a report is
-missing or the audit gave no result. The requirement that every trunk
-segment runs on Metal4 or Metal5 at double width is therefore not met, and
-the item stands in ``signoff/pending``.
+The hand-off keeps each level's audit report and lists its result, and it
+stops when a report is missing or the audit gave no result. A failed audit
+is listed in the manifest and does not stop the target.
 
 Note that the standard cells and vias inside the top's partition cell carry
 every shape twice (``sg13g2_inv_1`` holds 8 shapes on Metal1 against 4 in
@@ -408,5 +410,10 @@ fast corner its reference pins are those chosen at the slow corner.
 9 Open items
 ============
 
-The design is not signed off. The open items of run S2b are listed in the
-README and in ``signoff/pending`` with their figures, causes and attempts.
+The design is not signed off. Release 1.0 (run S5) leaves one miss, the
+top's slew at the slow corner: 13 pins up to 1.298 ns against 1.0 ns, on a
+register bridge flip-flop placed 550 um from its loads, on partition result
+outputs and on register bridge scan links. The typical and fast corners
+pass. Its figure, cause and attempts stand in ``signoff/pending`` and the
+README. Every other check of the sign-off command and of the project's own
+scripts passes in S5.

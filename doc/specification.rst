@@ -360,7 +360,10 @@ and ``u_volume3``, runs up that channel to a hub at the junction and branches
 to the clock pins of the four partitions and the top region. Trunks above the
 leaf level run on Metal4 and Metal5 at double width and double spacing
 (``clock_trunk`` rule of the grade set-up), with repeaters for the 0.5 ns
-clock transition limit. Leaf nets are budgeted at about 0.23 ns at the aged
+clock transition limit. The route stage routes the trunks first, alone and
+with the router's layers set to Metal4 and Metal5, so that they reach their
+pins by via stacks only, and holds them as fixed metal while the other nets
+are routed. Leaf nets are budgeted at about 0.23 ns at the aged
 slow corner, because sign-off holds register clock pins to 150 ps at the
 typical corner, so a clock gate that drives more than about five flip-flops
 or 50 um of wire gets a buffer behind it. Skew over every flip-flop of both

@@ -311,3 +311,43 @@ cell area without macros.
      - not run
      - not read
      - ``h4_handoff.rst``
+   * - S3
+     - nishio_fm
+     - detailed route, failed (one antenna violation after five rounds)
+     - +0.07 (global route)
+     - not read
+     - +0.10 (global route)
+     - 0
+     - not run
+     - not read
+     - ``s5_release.rst``
+   * - S4
+     - both
+     - GDS, then the Makefile stopped; sign-off run afterwards on its build
+     - +0.322, +0.309
+     - 0
+     - +0.028, +0.063 (fast)
+     - 0
+     - 0
+     - 565,761; 271,539
+     - ``s5_release.rst``
+   * - S5
+     - volume_matcher
+     - GDS, sign-off (PASS), release 1.0
+     - +0.322
+     - 0
+     - +0.028 (fast)
+     - 0
+     - 0
+     - 565,761
+     - ``s5_release.rst``
+   * - S5
+     - nishio_fm
+     - GDS, sign-off (OPEN, electrical), release 1.0
+     - +0.309
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0
+     - 271,539
+     - ``s5_release.rst``
