@@ -16,7 +16,8 @@ S3     2392718  23:15 UTC    stopped at the top's detailed route: one antenna vi
                              after five rounds (FLW-0183)
 S4     084baa9  23:58 UTC    both levels to GDS in 51 min, then make stopped: the chip
                              picture's rule stood in the per-level part of the Makefile
-S5     2c04d94  00:53 UTC    release 1.0, every target ran; @@S5_RESULT@@
+S5     2c04d94  00:53 UTC    release 1.0, every target ran; partition SIGNOFF PASS, top SIGNOFF OPEN on
+                             electrical, every own check passes
 =====  =======  ===========  ==============================================================
 
 S3 was the first run with the trunk route of run R5, the top's channel
@@ -119,7 +120,27 @@ nearest shape of another net, as in these lines of the top's report.
 
 The wall time of S5's targets is given below.
 
-@@S5_TIMES@@
+=================================================  ==========
+Target (S5)                                        Wall time
+=================================================  ==========
+partition, floorplan to final database (stages)    827 s (route 570 s)
+top, floorplan to final database (stages)          1,889 s (route 1,150 s, ECO 550 s)
+``make signoff`` in all, with synthesis and GDS    1 h 27 min
+``signoff-volume_matcher``                         969 s
+``signoff-nishio_fm``                              1,099 s
+``flat-timing``                                    147 s
+``flat-timing-cases``                              103 s
+``check-final-floorplan``                          10 s
+``check-final-scan``                               19 s
+``check-reset-x``                                  3 s
+``check-topmetal2``                                7 s
+``check-clock-trunks``                             12 s
+``make handoff``                                   3 min 7 s
+=================================================  ==========
+
+The manifest names commit 2c04d94 with four changed files, which are the
+sign-off record and the three pictures that ``make signoff`` writes into
+``runs/``.
 
 5 Not run or unchecked
 ======================
