@@ -436,21 +436,35 @@ $(FINAL_DB): $(B)/6_final.stamp
 	$(call openroad_stage,flow/scripts/final.tcl,$(B)/5_3_eco.odb,$@)
 
 # The platform's stream-out reads the DEF from its results folder, where its
-# layer file finds the LEFs. The platform streams only GDS_FILES, so the
-# macros' layouts are added to it.
-# The top streams the partition's own GDS beside the kit's cells.
-PARTITION_GDS = $(if $(filter nishio_fm,$(LEVEL)),$(BUILD_DIR)/volume_matcher/6_final.gds)
+# layer file finds the LEFs. It streams the level's own cells from the kit and
+# leaves each block empty: the SRAMs in the partition, the partition at the top.
+# The merge then fills each block from its own GDS, and keeps a cell that two
+# files hold (the SRAMs' shared leaf cells, the kit's cells in the partition)
+# once, where the platform's merge would draw its shapes twice.
+ifeq ($(LEVEL),nishio_fm)
+GDS_BLOCKS      = $(BUILD_DIR)/volume_matcher/6_final.gds
+GDS_BLOCK_CELLS = volume_matcher
+else
+GDS_BLOCKS      = $(ADDITIONAL_GDS)
+GDS_BLOCK_CELLS = $(SRAM_MACROS)
+endif
+nothing        :=
+space          := $(nothing) $(nothing)
+GDS_ALLOW_EMPTY = ^($(subst $(space),|,$(strip $(GDS_BLOCK_CELLS))))$$
 
 $(B)/6_gds.stamp: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DEF) $(ADDITIONAL_GDS) $(PARTITION_GDS))
+	$(call stamp,$(FINAL_DEF) $(GDS_BLOCKS) scripts/handoff/merge_gds.py)
 
 $(FINAL_GDS): $(B)/6_gds.stamp
 	@mkdir -p $(ORFS_RESULTS)
 	cp $(FINAL_DEF) $(ORFS_RESULTS)/6_final.def
 	rm -f $(ORFS_RESULTS)/6_final.gds
-	$(ORFS_MAKE) do-gds GDS_FILES="$(GDS_FILES) $(ADDITIONAL_GDS) $(PARTITION_GDS)" \
+	$(ORFS_MAKE) do-gds GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
 	  > $(B)/logs/6_gds.log 2>&1 || { tail -30 $(B)/logs/6_gds.log; exit 1; }
-	cp $(ORFS_RESULTS)/6_final.gds $@
+	$(PYTHON_EXE) scripts/handoff/merge_gds.py $(ORFS_RESULTS)/6_final.gds $(GDS_BLOCKS) --top $(DESIGN_NAME) \
+	  --output $@.tmp > $(B)/logs/6_gds_merge.log 2>&1 || { cat $(B)/logs/6_gds_merge.log; exit 1; }
+	@cat $(B)/logs/6_gds_merge.log
+	mv $@.tmp $@
 
 ROUTED_PICTURE = runs/pictures/$(LEVEL)_routed.png
 
