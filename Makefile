@@ -621,8 +621,8 @@ handoff: check-handoff-cases gds-volume_matcher gds-nishio_fm abstract-volume_ma
 	  --output $(HANDOFF_ROOT)/manifest.txt
 	@tail -3 $(HANDOFF_ROOT)/manifest.txt
 
-# The GDS check must fail on an empty, unplaced or missing block and on a
-# second top cell.
+# The GDS check must fail on an empty, unplaced or missing block, on a second
+# top cell and on a doubled or twice defined cell.
 check-handoff-cases:
 	tests/cases/handoff/run_cases.sh $(HANDOFF_ROOT)/cases
 

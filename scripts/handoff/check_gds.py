@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_gds.py : hand-off GDS holds its blocks with geometry
+# check_gds.py : hand-off GDS holds its blocks once, with geometry
 # ============================================================================
 
 import argparse
 import re
+import struct
 import sys
 from collections import Counter
 
@@ -46,6 +47,37 @@ for entry in arguments.block:
     for master, count in components(block_def).items():
         expected[master] += count * level_masters[block]
 
+# ----------------------------------------------------------------------------
+# Structures of the file
+# ----------------------------------------------------------------------------
+
+
+# Names as the stream holds them, read before the layout reader, which stops
+# at a second definition of a cell
+def structure_names(path):
+    try:
+        data = open(path, 'rb').read()
+    except OSError as error:
+        fail(f'{path} cannot be read: {error}')
+    names = Counter()
+    position = 0
+    while position + 4 <= len(data):
+        length, record = struct.unpack_from('>HB', data, position)
+        if length < 4 or position + length > len(data):
+            fail(f'{path} has a broken record at byte {position}')
+        if record == 0x06:
+            names[data[position + 4:position + length].rstrip(b'\0').decode('ascii', 'replace')] += 1
+        if record == 0x04:
+            return names
+        position += length
+    fail(f'{path} ends without ENDLIB')
+
+
+defined = structure_names(arguments.gds)
+twice = sorted(name for name, count in defined.items() if count > 1)
+if twice:
+    fail(f'{len(twice)} cells are defined more than once in the file: {" ".join(twice[:10])}')
+
 layout = db.Layout()
 try:
     layout.read(arguments.gds)
@@ -78,6 +110,37 @@ def shape_count(cell):
 ghosts = [layout.cell(index).name for index in placements if layout.cell(index).is_ghost_cell()]
 if ghosts:
     fail(f'{len(ghosts)} cells have no layout: {" ".join(sorted(ghosts)[:10])}')
+
+# ----------------------------------------------------------------------------
+# Doubled cells
+# ----------------------------------------------------------------------------
+
+
+# A cell that was merged into a copy of itself holds each shape an even number
+# of times (its instances, where it has no shapes). Some kit cells draw a few
+# shapes twice on purpose, so only a cell with no single shape left counts. A
+# label counts by string and place, since the two SRAM files align theirs
+# differently.
+def key(layer, shape):
+    if shape.is_text():
+        return layer, shape.text_string, str(shape.text_trans)
+    return layer, str(shape)
+
+
+def doubled(cell):
+    counts = Counter()
+    for layer in layout.layer_indexes():
+        counts.update(key(layer, shape) for shape in cell.shapes(layer).each())
+    if not counts:
+        counts.update((instance.cell_index, str(instance.cplx_trans), instance.na, instance.nb,
+                       str(instance.a), str(instance.b)) for instance in cell.each_inst())
+    return bool(counts) and all(count % 2 == 0 for count in counts.values())
+
+
+twins = sorted(layout.cell(index).name for index in placements if doubled(layout.cell(index)))
+if twins:
+    fail(f'{len(twins)} cells hold every shape twice: {" ".join(twins[:10])}')
+print(f'check_gds: {len(placements)} cells in {arguments.top}, top included, each defined once and none doubled')
 
 # ----------------------------------------------------------------------------
 # Blocks
