@@ -622,7 +622,7 @@ handoff: check-handoff-cases gds-volume_matcher gds-nishio_fm abstract-volume_ma
 	@tail -3 $(HANDOFF_ROOT)/manifest.txt
 
 # The GDS check must fail on an empty, unplaced or missing block, on a second
-# top cell and on a doubled or twice defined cell.
+# top cell, on a doubled or twice defined cell and on a changed block.
 check-handoff-cases:
 	tests/cases/handoff/run_cases.sh $(HANDOFF_ROOT)/cases
 
@@ -665,13 +665,14 @@ ifeq ($(LEVEL),nishio_fm)
 HANDOFF_LIBS_slow_1p08V_125C_eol = $(SLOW_STDCELL_LIB) $(PARTITION_HANDOFF)/volume_matcher_slow_1p08V_125C_eol.lib
 HANDOFF_LIBS_typ_1p20V_25C       = $(TYP_STDCELL_LIB) $(PARTITION_HANDOFF)/volume_matcher_typ_1p20V_25C.lib
 HANDOFF_LIBS_fast_1p32V_m40C     = $(FAST_STDCELL_LIB) $(PARTITION_HANDOFF)/volume_matcher_fast_1p32V_m40C.lib
-HANDOFF_BLOCKS = --block volume_matcher=$(BUILD_DIR)/volume_matcher/6_final.def --cell volume_matcher
+HANDOFF_BLOCKS = --block volume_matcher=$(BUILD_DIR)/volume_matcher/6_final.def --cell volume_matcher \
+                 --block-gds volume_matcher=$(BUILD_DIR)/volume_matcher/6_final.gds
 HANDOFF_TIMING_NOTE = estimate, the partitions are timed by their Liberty models (abstracts)
 else
 HANDOFF_LIBS_slow_1p08V_125C_eol = $(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)
 HANDOFF_LIBS_typ_1p20V_25C       = $(TYP_STDCELL_LIB) $(TYP_SRAM_LIBS)
 HANDOFF_LIBS_fast_1p32V_m40C     = $(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)
-HANDOFF_BLOCKS =
+HANDOFF_BLOCKS = $(foreach macro,$(SRAM_MACROS),--block-gds $(macro)=$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 HANDOFF_TIMING_NOTE =
 endif
 

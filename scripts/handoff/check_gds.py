@@ -25,6 +25,8 @@ parser.add_argument('--def', dest='def_file', required=True, help="the level's f
 parser.add_argument('--block', action='append', default=[],
                     help="NAME=DEF, a hardened block and its own final DEF")
 parser.add_argument('--cell', action='append', default=[], help='a block or macro that must be placed')
+parser.add_argument('--block-gds', action='append', default=[],
+                    help="NAME=GDS, a block or macro and its own GDS, which the level must hold unchanged")
 arguments = parser.parse_args()
 
 
@@ -165,4 +167,41 @@ for name in [arguments.top] + arguments.cell:
 
 if failed:
     fail('a block is missing, empty or placed a wrong number of times')
+
+# ----------------------------------------------------------------------------
+# Blocks against their own GDS
+# ----------------------------------------------------------------------------
+
+
+# Shapes by layer and instances by child name of every cell in a tree
+def tree_counts(tree_layout, cell):
+    counts = {}
+    for index in [cell.cell_index()] + list(cell.called_cells()):
+        member = tree_layout.cell(index)
+        shapes = Counter()
+        for layer in tree_layout.layer_indexes():
+            info = tree_layout.get_info(layer)
+            if member.shapes(layer).size():
+                shapes[(info.layer, info.datatype)] = member.shapes(layer).size()
+        children = Counter(tree_layout.cell(instance.cell_index).name for instance in member.each_inst())
+        counts[member.name] = (shapes, children)
+    return counts
+
+
+for entry in arguments.block_gds:
+    block, block_gds = entry.split('=', 1)
+    own = db.Layout()
+    try:
+        own.read(block_gds)
+    except Exception as error:
+        fail(f'{block_gds} cannot be read: {error}')
+    if not own.has_cell(block) or not layout.has_cell(block):
+        fail(f'{block} is not in both {block_gds} and {arguments.gds}')
+    wanted = tree_counts(own, own.cell(block))
+    held = tree_counts(layout, layout.cell(block))
+    changed = sorted(name for name in wanted.keys() | held.keys() if wanted.get(name) != held.get(name))
+    if changed:
+        fail(f'{block} differs from its own GDS in {len(changed)} cells: {" ".join(changed[:10])}')
+    total = sum(sum(shapes.values()) for shapes, _ in wanted.values())
+    print(f'check_gds: {block} holds {len(wanted)} cells and {total} shapes, as in {block_gds}')
 print('check_gds: PASS')

@@ -10,7 +10,7 @@ from pathlib import Path
 import klayout.db as db
 
 CASES = ['good', 'empty_macro', 'unplaced_macro', 'missing_block', 'extra_top', 'doubled_macro',
-         'macro_defined_twice']
+         'macro_defined_twice', 'changed_block']
 
 parser = argparse.ArgumentParser()
 parser.add_argument('case', choices=CASES)
@@ -42,6 +42,8 @@ def build(case):
 
     block = layout.create_cell('block_a')
     block.shapes(metal).insert(db.Box(0, 0, 40000, 20000))
+    if case == 'changed_block':
+        block.shapes(metal).insert(db.Box(0, 0, 1000, 1000))
     block.insert(db.CellInstArray(macro.cell_index(), db.Trans(1000, 1000)))
     if case != 'unplaced_macro':
         block.insert(db.CellInstArray(macro.cell_index(), db.Trans(1000, 10000)))
@@ -78,6 +80,13 @@ if arguments.case == 'macro_defined_twice':
     data = case_gds.read_bytes()
     start, end = structure(data, 'macro_a')
     case_gds.write_bytes(data[:end] + data[start:end] + data[end:])
+
+# The block's own GDS, as the block's level streams it
+block_layout = build('good')
+writer = db.SaveLayoutOptions()
+writer.format = 'GDS2'
+writer.select_cell(block_layout.cell('block_a').cell_index())
+block_layout.write(str(output / 'block_a.gds'), writer)
 
 # Both DEFs as the flow writes them, whatever the layout holds
 (output / 'top_a.def').write_text(
