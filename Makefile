@@ -143,21 +143,27 @@ check-scan-cases: check-scan-volume_matcher
 	  grep -E '^scan_shift' $(SIMULATION_DIR)/cases/$$pin.log | tail -2; \
 	done
 
-# The reset check must fail on reg_ack without a reset and on a short rst_n.
+# The reset check must fail on reg_ack without a reset and on a one-cycle
+# rst_n, each with unknown outputs. Their verdicts are printed as expected
+# failures, so that a log of a passing target shows no bare FAIL line.
 RESET_X_DIR = $(SIMULATION_DIR)/reset_x
+
+# $(1) case folder, $(2) case, $(3) arguments of the check
+define reset_x_bad_case
+	@if scripts/reset_xcheck/run_reset_xcheck.sh . $(RESET_X_DIR)/$(1) $(3) > $(RESET_X_DIR)/$(1).log 2>&1; then \
+	  echo "ci: the reset check passed $(2)"; exit 1; fi
+	@tail -1 $(RESET_X_DIR)/$(1).log | grep -q '^reset_xcheck FAIL: [0-9]* unknown samples' \
+	  || { tail -3 $(RESET_X_DIR)/$(1).log; echo "ci: the reset check failed $(2) with no unknown output"; exit 1; }
+	@echo "expected failure, bad case $(2): $$(tail -1 $(RESET_X_DIR)/$(1).log)"
+endef
 
 .PHONY: check-reset-x
 check-reset-x:
 	@mkdir -p $(RESET_X_DIR)
 	scripts/reset_xcheck/run_reset_xcheck.sh . $(RESET_X_DIR)/design
-	@if scripts/reset_xcheck/run_reset_xcheck.sh . $(RESET_X_DIR)/patched \
-	    tests/cases/reset_xcheck/reg_ack_without_reset.patch > $(RESET_X_DIR)/patched.log 2>&1; then \
-	  echo "ci: the reset check passed reg_ack without a reset"; exit 1; fi
-	@tail -1 $(RESET_X_DIR)/patched.log
-	@if scripts/reset_xcheck/run_reset_xcheck.sh . $(RESET_X_DIR)/short \
-	    -Preset_xcheck_tb.CORE_RESET_CYCLES=1 > $(RESET_X_DIR)/short.log 2>&1; then \
-	  echo "ci: the reset check passed a one-cycle rst_n"; exit 1; fi
-	@tail -1 $(RESET_X_DIR)/short.log
+	$(call reset_x_bad_case,patched,reg_ack without a reset,tests/cases/reset_xcheck/reg_ack_without_reset.patch)
+	$(call reset_x_bad_case,short,a one-cycle rst_n,-Preset_xcheck_tb.CORE_RESET_CYCLES=1)
+	@echo "check-reset-x: the design passes and both bad cases fail as expected"
 
 # ------------------------------------------------------------------------------
 # Sign-off
