@@ -616,21 +616,28 @@ ifeq ($(LEVEL),)
 # first, since the top's models and reports read the partition's models.
 # A failed trunk audit is kept and listed. A missing or unreadable report
 # fails the hand-off.
-.PHONY: handoff handoff-grade handoff-trunks check-handoff-cases
+.PHONY: handoff handoff-grade handoff-trunks check-handoff-cases check-handoff-netlist-cases
 
 handoff: check-handoff-cases gds-volume_matcher gds-nishio_fm abstract-volume_matcher
 	$(MAKE) LEVEL=volume_matcher handoff-views
 	$(MAKE) LEVEL=nishio_fm handoff-views
+	$(MAKE) check-handoff-netlist-cases
 	$(MAKE) handoff-grade
 	$(MAKE) handoff-trunks
 	$(PYTHON) scripts/handoff/write_manifest.py --handoff $(HANDOFF_ROOT) --levels $(HANDOFF_LEVELS) \
 	  --output $(HANDOFF_ROOT)/manifest.txt
-	@tail -3 $(HANDOFF_ROOT)/manifest.txt
+	@tail -7 $(HANDOFF_ROOT)/manifest.txt
 
 # The GDS check must fail on an empty, unplaced or missing block, on a second
 # top cell, on a doubled or twice defined cell and on a changed block.
 check-handoff-cases:
 	tests/cases/handoff/run_cases.sh $(HANDOFF_ROOT)/cases
+
+# The netlist comparison must fail on a netlist with one cell changed and on
+# a file that it cannot read. The cases are made from the partition's views.
+check-handoff-netlist-cases:
+	PYTHON=$(PYTHON) tests/cases/handoff/run_netlist_cases.sh $(HANDOFF_ROOT)/cases/netlist \
+	  $(HANDOFF_ROOT)/volume_matcher/volume_matcher.v $(SIGNOFF_DIR)/volume_matcher
 
 handoff-grade: grade
 	@mkdir -p $(HANDOFF_ROOT)/grade
@@ -658,7 +665,8 @@ HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME).
 HANDOFF_REPORTS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow_1p08V_125C_eol fast_1p32V_m40C, \
                     $(HANDOFF_DIR)/timing/$(mode)_$(corner).rpt))
 HANDOFF_VIEWS   = $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/gds_check.txt $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
-                  $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_REPORTS)
+                  $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/netlist_check.txt $(HANDOFF_SPEFS) $(HANDOFF_LIBS) \
+                  $(HANDOFF_SDCS) $(HANDOFF_REPORTS)
 
 # Corners: RC corner of each, as sign-off pairs them
 HANDOFF_RC_slow_1p08V_125C_eol = max
@@ -730,6 +738,15 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).v: export NETLIST_OUTPUT = $(abspath $@)
 $(HANDOFF_DIR)/$(DESIGN_NAME).v: export POWER_NETLIST_OUTPUT = $(abspath $(@:.v=.pg.v))
 $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FINAL_DB) flow/scripts/handoff_netlist.tcl
 	$(call handoff_openroad,flow/scripts/handoff_netlist.tcl,netlist,$(@:.v=.pg.v))
+
+# The netlist must be the one that sign-off's gate simulation ran. Sign-off
+# writes its own netlist from the final database, so the check runs on every
+# hand-off.
+$(HANDOFF_DIR)/netlist_check.txt: $(HANDOFF_DIR)/$(DESIGN_NAME).v scripts/handoff/compare_netlist.py FORCE
+	$(PYTHON) scripts/handoff/compare_netlist.py $< --signoff $(BUILD_DIR)/signoff/$(LEVEL) > $@.tmp \
+	  || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@tail -1 $@
 
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: export STAGE_INPUT = $(abspath $(FINAL_DB))
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: export RC_CORNER = $*

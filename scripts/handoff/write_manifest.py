@@ -33,6 +33,7 @@ for level in arguments.levels:
         (f'{level} GDS check', f'{level}/gds_check.txt', made),
         (f'{level} LEF abstract', f'{level}/{level}.lef', made),
         (f'{level} netlist', f'{level}/{level}.v', made),
+        (f'{level} netlist check', f'{level}/netlist_check.txt', made),
         (f'{level} netlist with supplies', f'{level}/{level}.pg.v', made),
     ]
     for rc in ['max', 'min', 'nominal']:
@@ -97,5 +98,7 @@ for level in arguments.levels:
     lines.append(f'clock trunk audit {level}: {result}')
 for level in arguments.levels:
     lines.append(f'gds check {level}: {(handoff / level / "gds_check.txt").read_text().splitlines()[-1]}')
+for level in arguments.levels:
+    lines.append(f'netlist check {level}: {(handoff / level / "netlist_check.txt").read_text().splitlines()[-1]}')
 lines.append(f'grade check: {(handoff / "grade" / "check_grade.txt").read_text().splitlines()[-1]}')
 Path(arguments.output).write_text('\n'.join(lines) + '\n')
