@@ -143,21 +143,27 @@ check-scan-cases: check-scan-volume_matcher
 	  grep -E '^scan_shift' $(SIMULATION_DIR)/cases/$$pin.log | tail -2; \
 	done
 
-# The reset check must fail on reg_ack without a reset and on a short rst_n.
+# The reset check must fail on reg_ack without a reset and on a one-cycle
+# rst_n, each with unknown outputs. Their verdicts are printed as expected
+# failures, so that a log of a passing target shows no bare FAIL line.
 RESET_X_DIR = $(SIMULATION_DIR)/reset_x
+
+# $(1) case folder, $(2) case, $(3) arguments of the check
+define reset_x_bad_case
+	@if scripts/reset_xcheck/run_reset_xcheck.sh . $(RESET_X_DIR)/$(1) $(3) > $(RESET_X_DIR)/$(1).log 2>&1; then \
+	  echo "ci: the reset check passed $(2)"; exit 1; fi
+	@tail -1 $(RESET_X_DIR)/$(1).log | grep -q '^reset_xcheck FAIL: [0-9]* unknown samples' \
+	  || { tail -3 $(RESET_X_DIR)/$(1).log; echo "ci: the reset check failed $(2) with no unknown output"; exit 1; }
+	@echo "expected failure, bad case $(2): $$(tail -1 $(RESET_X_DIR)/$(1).log)"
+endef
 
 .PHONY: check-reset-x
 check-reset-x:
 	@mkdir -p $(RESET_X_DIR)
 	scripts/reset_xcheck/run_reset_xcheck.sh . $(RESET_X_DIR)/design
-	@if scripts/reset_xcheck/run_reset_xcheck.sh . $(RESET_X_DIR)/patched \
-	    tests/cases/reset_xcheck/reg_ack_without_reset.patch > $(RESET_X_DIR)/patched.log 2>&1; then \
-	  echo "ci: the reset check passed reg_ack without a reset"; exit 1; fi
-	@tail -1 $(RESET_X_DIR)/patched.log
-	@if scripts/reset_xcheck/run_reset_xcheck.sh . $(RESET_X_DIR)/short \
-	    -Preset_xcheck_tb.CORE_RESET_CYCLES=1 > $(RESET_X_DIR)/short.log 2>&1; then \
-	  echo "ci: the reset check passed a one-cycle rst_n"; exit 1; fi
-	@tail -1 $(RESET_X_DIR)/short.log
+	$(call reset_x_bad_case,patched,reg_ack without a reset,tests/cases/reset_xcheck/reg_ack_without_reset.patch)
+	$(call reset_x_bad_case,short,a one-cycle rst_n,-Preset_xcheck_tb.CORE_RESET_CYCLES=1)
+	@echo "check-reset-x: the design passes and both bad cases fail as expected"
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -436,21 +442,35 @@ $(FINAL_DB): $(B)/6_final.stamp
 	$(call openroad_stage,flow/scripts/final.tcl,$(B)/5_3_eco.odb,$@)
 
 # The platform's stream-out reads the DEF from its results folder, where its
-# layer file finds the LEFs. The platform streams only GDS_FILES, so the
-# macros' layouts are added to it.
-# The top streams the partition's own GDS beside the kit's cells.
-PARTITION_GDS = $(if $(filter nishio_fm,$(LEVEL)),$(BUILD_DIR)/volume_matcher/6_final.gds)
+# layer file finds the LEFs. It streams the level's own cells from the kit and
+# leaves each block empty: the SRAMs in the partition, the partition at the top.
+# The merge then fills each block from its own GDS, and keeps a cell that two
+# files hold (the SRAMs' shared leaf cells, the kit's cells in the partition)
+# once, where the platform's merge would draw its shapes twice.
+ifeq ($(LEVEL),nishio_fm)
+GDS_BLOCKS      = $(BUILD_DIR)/volume_matcher/6_final.gds
+GDS_BLOCK_CELLS = volume_matcher
+else
+GDS_BLOCKS      = $(ADDITIONAL_GDS)
+GDS_BLOCK_CELLS = $(SRAM_MACROS)
+endif
+nothing        :=
+space          := $(nothing) $(nothing)
+GDS_ALLOW_EMPTY = ^($(subst $(space),|,$(strip $(GDS_BLOCK_CELLS))))$$
 
 $(B)/6_gds.stamp: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DEF) $(ADDITIONAL_GDS) $(PARTITION_GDS))
+	$(call stamp,$(FINAL_DEF) $(GDS_BLOCKS) scripts/handoff/merge_gds.py)
 
 $(FINAL_GDS): $(B)/6_gds.stamp
 	@mkdir -p $(ORFS_RESULTS)
 	cp $(FINAL_DEF) $(ORFS_RESULTS)/6_final.def
 	rm -f $(ORFS_RESULTS)/6_final.gds
-	$(ORFS_MAKE) do-gds GDS_FILES="$(GDS_FILES) $(ADDITIONAL_GDS) $(PARTITION_GDS)" \
+	$(ORFS_MAKE) do-gds GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
 	  > $(B)/logs/6_gds.log 2>&1 || { tail -30 $(B)/logs/6_gds.log; exit 1; }
-	cp $(ORFS_RESULTS)/6_final.gds $@
+	$(PYTHON_EXE) scripts/handoff/merge_gds.py $(ORFS_RESULTS)/6_final.gds $(GDS_BLOCKS) --top $(DESIGN_NAME) \
+	  --output $@.tmp > $(B)/logs/6_gds_merge.log 2>&1 || { cat $(B)/logs/6_gds_merge.log; exit 1; }
+	@cat $(B)/logs/6_gds_merge.log
+	mv $@.tmp $@
 
 ROUTED_PICTURE = runs/pictures/$(LEVEL)_routed.png
 
@@ -596,21 +616,28 @@ ifeq ($(LEVEL),)
 # first, since the top's models and reports read the partition's models.
 # A failed trunk audit is kept and listed. A missing or unreadable report
 # fails the hand-off.
-.PHONY: handoff handoff-grade handoff-trunks check-handoff-cases
+.PHONY: handoff handoff-grade handoff-trunks check-handoff-cases check-handoff-netlist-cases
 
 handoff: check-handoff-cases gds-volume_matcher gds-nishio_fm abstract-volume_matcher
 	$(MAKE) LEVEL=volume_matcher handoff-views
 	$(MAKE) LEVEL=nishio_fm handoff-views
+	$(MAKE) check-handoff-netlist-cases
 	$(MAKE) handoff-grade
 	$(MAKE) handoff-trunks
 	$(PYTHON) scripts/handoff/write_manifest.py --handoff $(HANDOFF_ROOT) --levels $(HANDOFF_LEVELS) \
 	  --output $(HANDOFF_ROOT)/manifest.txt
-	@tail -3 $(HANDOFF_ROOT)/manifest.txt
+	@tail -7 $(HANDOFF_ROOT)/manifest.txt
 
-# The GDS check must fail on an empty, unplaced or missing block and on a
-# second top cell.
+# The GDS check must fail on an empty, unplaced or missing block, on a second
+# top cell, on a doubled or twice defined cell and on a changed block.
 check-handoff-cases:
 	tests/cases/handoff/run_cases.sh $(HANDOFF_ROOT)/cases
+
+# The netlist comparison must fail on a netlist with one cell changed and on
+# a file that it cannot read. The cases are made from the partition's views.
+check-handoff-netlist-cases:
+	PYTHON=$(PYTHON) tests/cases/handoff/run_netlist_cases.sh $(HANDOFF_ROOT)/cases/netlist \
+	  $(HANDOFF_ROOT)/volume_matcher/volume_matcher.v $(SIGNOFF_DIR)/volume_matcher
 
 handoff-grade: grade
 	@mkdir -p $(HANDOFF_ROOT)/grade
@@ -638,7 +665,8 @@ HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME).
 HANDOFF_REPORTS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow_1p08V_125C_eol fast_1p32V_m40C, \
                     $(HANDOFF_DIR)/timing/$(mode)_$(corner).rpt))
 HANDOFF_VIEWS   = $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/gds_check.txt $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
-                  $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_REPORTS)
+                  $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/netlist_check.txt $(HANDOFF_SPEFS) $(HANDOFF_LIBS) \
+                  $(HANDOFF_SDCS) $(HANDOFF_REPORTS)
 
 # Corners: RC corner of each, as sign-off pairs them
 HANDOFF_RC_slow_1p08V_125C_eol = max
@@ -651,13 +679,14 @@ ifeq ($(LEVEL),nishio_fm)
 HANDOFF_LIBS_slow_1p08V_125C_eol = $(SLOW_STDCELL_LIB) $(PARTITION_HANDOFF)/volume_matcher_slow_1p08V_125C_eol.lib
 HANDOFF_LIBS_typ_1p20V_25C       = $(TYP_STDCELL_LIB) $(PARTITION_HANDOFF)/volume_matcher_typ_1p20V_25C.lib
 HANDOFF_LIBS_fast_1p32V_m40C     = $(FAST_STDCELL_LIB) $(PARTITION_HANDOFF)/volume_matcher_fast_1p32V_m40C.lib
-HANDOFF_BLOCKS = --block volume_matcher=$(BUILD_DIR)/volume_matcher/6_final.def --cell volume_matcher
+HANDOFF_BLOCKS = --block volume_matcher=$(BUILD_DIR)/volume_matcher/6_final.def --cell volume_matcher \
+                 --block-gds volume_matcher=$(BUILD_DIR)/volume_matcher/6_final.gds
 HANDOFF_TIMING_NOTE = estimate, the partitions are timed by their Liberty models (abstracts)
 else
 HANDOFF_LIBS_slow_1p08V_125C_eol = $(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIBS)
 HANDOFF_LIBS_typ_1p20V_25C       = $(TYP_STDCELL_LIB) $(TYP_SRAM_LIBS)
 HANDOFF_LIBS_fast_1p32V_m40C     = $(FAST_STDCELL_LIB) $(FAST_SRAM_LIBS)
-HANDOFF_BLOCKS =
+HANDOFF_BLOCKS = $(foreach macro,$(SRAM_MACROS),--block-gds $(macro)=$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 HANDOFF_TIMING_NOTE =
 endif
 
@@ -709,6 +738,15 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).v: export NETLIST_OUTPUT = $(abspath $@)
 $(HANDOFF_DIR)/$(DESIGN_NAME).v: export POWER_NETLIST_OUTPUT = $(abspath $(@:.v=.pg.v))
 $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FINAL_DB) flow/scripts/handoff_netlist.tcl
 	$(call handoff_openroad,flow/scripts/handoff_netlist.tcl,netlist,$(@:.v=.pg.v))
+
+# The netlist must be the one that sign-off's gate simulation ran. Sign-off
+# writes its own netlist from the final database, so the check runs on every
+# hand-off.
+$(HANDOFF_DIR)/netlist_check.txt: $(HANDOFF_DIR)/$(DESIGN_NAME).v scripts/handoff/compare_netlist.py FORCE
+	$(PYTHON) scripts/handoff/compare_netlist.py $< --signoff $(BUILD_DIR)/signoff/$(LEVEL) > $@.tmp \
+	  || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@tail -1 $@
 
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: export STAGE_INPUT = $(abspath $(FINAL_DB))
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: export RC_CORNER = $*
