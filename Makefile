@@ -177,7 +177,7 @@ SIGNOFF_DIR  = $(BUILD)/signoff
 SIGNOFF_LOGS = $(SIGNOFF_DIR)/logs
 SIGNOFF_CHECKS = signoff-volume_matcher signoff-nishio_fm flat-timing flat-timing-cases \
                  check-final-floorplan check-final-scan check-reset-x \
-                 check-topmetal2 check-clock-trunks
+                 check-topmetal2 check-clock-trunks rc-correlation
 
 .PHONY: signoff $(SIGNOFF_CHECKS)
 
@@ -215,6 +215,13 @@ check-topmetal2:
 	@status=0; \
 	$(MAKE) LEVEL=volume_matcher topmetal2-spacing || status=1; \
 	$(MAKE) LEVEL=nishio_fm topmetal2-spacing || status=1; \
+	exit $$status
+
+.PHONY: rc-correlation
+rc-correlation:
+	@status=0; \
+	$(MAKE) LEVEL=volume_matcher rc-correlation || status=1; \
+	$(MAKE) LEVEL=nishio_fm rc-correlation || status=1; \
 	exit $$status
 
 check-clock-trunks:
@@ -281,7 +288,8 @@ endif
 SDC_INPUTS    = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))$(DESIGN_NAME).*.sdc))
 VIEW_INPUTS   = flow/kit.mk $(LEVEL_FLOW)/config.mk $(SDC_INPUTS) $(wildcard $(PARTITION_CLOCK_REPORT)) \
                 $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(ADDITIONAL_LEFS)
-CONFIG_INPUTS = $(VIEW_INPUTS) $(LEVEL_FLOW)/settings.tcl flow/scripts/load.tcl $(STAGE_HELPERS)
+CONFIG_INPUTS = $(VIEW_INPUTS) $(LEVEL_FLOW)/settings.tcl $(LEVEL_FLOW)/wire_rc.tcl flow/scripts/load.tcl \
+                flow/scripts/wire_rc.tcl $(STAGE_HELPERS)
 
 # A stamp holds the digests of a stage's inputs and is rewritten only when they
 # change, so that a fresh checkout with new file dates reruns nothing.
@@ -595,6 +603,38 @@ topmetal2-spacing:
 clock-trunk-audit: $(FINAL_DB)
 	scripts/layout_checks/clock_trunk_audit.sh $(abspath $(FINAL_DB)) \
 	  $(LAYOUT_CHECK_DIR)/clock_trunk_audit.rpt "$(LIB_FILES)"
+
+# ------------------------------------------------------------------------------
+# Wire RC correlation
+# ------------------------------------------------------------------------------
+
+# The global route's estimate against sign-off's extraction, net by net at
+# the slow corner, and the fit that writes the level's wire RC table from an
+# extraction. Both read the level's sign-off run.
+RC_DIR        = $(B)/rc
+SIGNOFF_SPEF  = $(BUILD_DIR)/signoff/$(LEVEL)/parasitics
+RC_FIT_SOURCE ?= the routed $(LEVEL) of the last release run
+RC_SLEWS      = CORNERS=slow LIB_FILES="$(SLOW_LIB_FILES)" SDC_FILE=$(SDC_FILE)
+
+.PHONY: rc-correlation rc-fit
+rc-correlation: $(B)/5_1_grt.odb $(FINAL_DB)
+	@mkdir -p $(RC_DIR)
+	@test -s $(SIGNOFF_SPEF)/slow_1p08V_125C_eol.spef || { echo "rc: no sign-off extraction of $(LEVEL)"; exit 1; }
+	$(RC_SLEWS) RC_SCRIPT=$(FLOW_SCRIPTS)/wire_rc.tcl STAGE_INPUT=$(abspath $(B)/5_1_grt.odb) SPEF_INPUT= \
+	OUTPUT=$(abspath $(RC_DIR))/estimate.tsv $(OPENROAD) -no_init -threads $(NUM_CORES) -exit \
+	  scripts/rc_correlation/net_slews.tcl > $(RC_DIR)/estimate.log 2>&1 || { tail -20 $(RC_DIR)/estimate.log; exit 1; }
+	$(RC_SLEWS) RC_SCRIPT=$(FLOW_SCRIPTS)/wire_rc.tcl STAGE_INPUT=$(abspath $(FINAL_DB)) \
+	SPEF_INPUT=$(SIGNOFF_SPEF)/slow_1p08V_125C_eol.spef OUTPUT=$(abspath $(RC_DIR))/extracted.tsv \
+	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/rc_correlation/net_slews.tcl \
+	  > $(RC_DIR)/extracted.log 2>&1 || { tail -20 $(RC_DIR)/extracted.log; exit 1; }
+	$(PYTHON) scripts/rc_correlation/compare_slews.py --estimate $(RC_DIR)/estimate.tsv \
+	  --extracted $(RC_DIR)/extracted.tsv --title "of $(LEVEL)" > $(RC_DIR)/rc_correlation.rpt
+	@tail -1 $(RC_DIR)/rc_correlation.rpt
+
+rc-fit: rc-correlation
+	$(PYTHON) scripts/rc_correlation/fit_rc.py --def $(FINAL_DEF) --spef $(SIGNOFF_SPEF)/typ_1p20V_25C.spef \
+	  --slews $(RC_DIR)/extracted.tsv --rules $(RCX_RULES) --tech-lef $(TECH_LEF) \
+	  --source "$(RC_FIT_SOURCE)" --output $(LEVEL_FLOW)/wire_rc.tcl
 
 .PHONY: check-scan
 check-scan: $(SCAN_INPUT)

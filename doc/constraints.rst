@@ -47,7 +47,8 @@ on-chip variation               derates of 0.95 early and 1.05 late, on cell
                                 and net delays
 maximum transition              1.0 ns, and 0.5 ns on clock paths
 input drive                     ``sg13g2_buf_2``, clock inputs included
-output load                     30 fF
+output load                     30 fF, and the partition outputs of section
+                                3.3
 port delay reference            mean clock arrival at the level's registers
 ==============================  =============================================
 
@@ -197,6 +198,30 @@ on a register at the pin cluster. Even then the whole path from that
 register to the top's ``scan_out`` keeps only a few tenths of a nanosecond at
 the 0.6 ns skew limit, because the 4.35 ns functional budget of the top's test
 ports leaves little for 2.3 mm of wire.
+
+3.3 Output loads
+----------------
+
+The partition drives the top's wire from its own output registers, so each
+output is closed to the load that it carries at the top. The loads below are
+the worst of the four copies in the extraction of run S5's top, wire and
+pins, rounded up to the next 10 fF. ``volume_matcher.common.sdc`` sets them,
+and ``signoff/volume_matcher.toml`` holds the SDC to them. Every other output
+keeps the 30 fF of section 1.2.
+
+===================================================  ==========  ===========  ========
+Outputs                                              Worst copy  Worst net    Load
+===================================================  ==========  ===========  ========
+``result_data``, ``result_kind``, ``result_valid``   u_volume1   137.3 fF     150 fF
+``scan_out``                                         u_volume2   134.4 fF     150 fF
+``dist_flash_ready``, ``dist_point_ready``           u_volume1   215.7 fF     230 fF
+``dist_register_ready``                              u_volume3   79.7 fF      100 fF
+===================================================  ==========  ===========  ========
+
+The worst net is the extracted wire capacitance at the slow corner, without
+the pins of its loads, which add under 10 fF. Since release 1.1 the top's slew
+repair sees these wires at their extracted capacitance (section 5.5), so it
+can only shorten them, and the loads stay an upper bound at the top.
 
 4 Exceptions
 ============
@@ -462,3 +487,51 @@ In ``neighbour_single`` a signal wire runs beside the trunk's Metal5
 segment at 0.21 um, and in ``strap_single`` a ground strap of the grid does.
 The case ``good`` and the case ``neighbour_double``, with the signal wire at
 exactly 0.42 um, must pass, and a missing database must fail.
+
+5.5 Wire RC of the estimates
+----------------------------
+
+Sign-off extracts every level with the kit's OpenRCX rules and the cut
+resistance of the technology LEF (20 ohm a cut on Via1 to Via4), and scales
+the nominal capacitance by 1.12 at the slow corner and 0.88 at the fast one.
+The flow's estimates follow the same values. ``flow/<level>/wire_rc.tcl``
+holds them, written by ``scripts/rc_correlation/fit_rc.py`` from a release
+run's routed level (``make LEVEL=<level> rc-fit``). Resistance is the rules'
+own per-micrometre value at the drawn width (0.44 ohm/um on Metal2 to
+Metal5), and capacitance is fitted to the nominal extraction in two views.
+
+==============  ===================================  ==========================
+View            Capacitance                          Used by
+==============  ===================================  ==========================
+timing          mean over every net of 100 um or     clock tree, timing repair,
+                more                                 reports, models
+slew            over the 50 nets of worst            slew and capacitance
+                extracted slew                       repairs after placement
+                                                     and global route
+==============  ===================================  ==========================
+
+The worst nets are long wires packed between neighbours, whose coupling
+takes them to 0.22 to 0.25 fF/um, against about 0.15 fF/um on average. The
+platform's own values, used before release 1.1, held 2 ohm a cut and
+0.086 fF/um on Metal5, so on run S5's top the estimate of the global route
+gave 1.60 times less slew than extraction on the 50 worst nets, and up to
+3.1 times less. The table below gives the ratio of extracted to estimated
+slew at the slow corner on those nets, from S5's global routes and its
+sign-off extraction (``make rc-correlation`` writes it for a run).
+
+========================  ======================  ======================
+Estimate                  ``nishio_fm``           ``volume_matcher``
+========================  ======================  ======================
+platform values           1.60 mean, 3.13 worst   1.62 mean, 2.77 worst
+timing view               1.36 mean, 1.79 worst   1.38 mean, 1.88 worst
+slew view                 1.03 mean, 1.21 worst   0.98 mean, 1.22 worst
+========================  ======================  ======================
+
+The global route's slew repair keeps a margin m of the 1.0 ns limit in hand,
+so that the worst ratio r still leaves every extracted pin at or below
+0.9 ns, which is m = 1 - 0.9 / r. That gives 26% at both levels
+(``grt_slew_margin``). The nets into the SRAMs keep 60%, since long inputs
+under a macro's pin edge came out up to 2.25 times the estimate. The ECO
+stage repairs on extraction, and keeps 10% at the top for the new route's
+differences.
+

@@ -159,21 +159,21 @@ set cts_gate_buffer      sg13g2_buf_4
 # ------------------------------------------------------------------------------
 
 # The register port's wires climb a 40 um channel between partitions that
-# block every layer, so the top keeps most of Metal2 and Metal3. With the
-# partition's adjustments of 0.65 and 0.5 the route did not converge. With
-# the match buffer's bus in the match channel, 0.25 on Metal2 and Metal3
-# left its clock leaf without a path there (GRT-0183).
-set grt_layer_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+# block every layer, so the top keeps every track. With the partition's
+# adjustments of 0.65 and 0.5 the route did not converge, and with 0.25 on
+# Metal2 and Metal3 the match buffer's clock leaf found no path (GRT-0183).
+# With 0.1 and 0.05, two gcells at the partitions' pin corners stayed one
+# track over after 50 rounds, where a pin 5 um inside an edge is reached.
+set grt_layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set grt_setup_margin      0.0
 # Half a partition, in um, for legalizing buffers that the repairs put
 # inside a partition's outline
 set partition_legal_reach  {1000 700}
 
-# Extracted routes came out up to 36% slower than the estimate (run T4, on
-# the nets from the partitions' result pins), so the repair holds 30% of the
-# limit in hand. Before the channel repeaters, a margin put wire buffers deep
-# inside the partitions' outlines.
-set grt_slew_margin       30
+# The slew view's estimate came within 1.21 times the extracted slew on the
+# 50 worst nets of run S5, so the repair keeps 1 - 0.9 / 1.21 of the limit in
+# hand, which holds every pin to 0.9 ns (doc/constraints.rst).
+set grt_slew_margin       26
 set grt_cap_margin        0
 set grt_hold_margin       0.1
 set antenna_diode         sg13g2_antennanp

@@ -26,18 +26,19 @@ foreach net [$block getNets] {
 }
 
 if { $routed } {
-  # The routed level is extracted with the platform's rules and scaled like
-  # sign-off's corner parasitics: maximum RC at the slow corner, minimum at
-  # the fast one, nominal at the typical one.
-  set rc_scale [dict get {slow 1.11 fast 0.89 typ 1.0} $::env(CORNERS)]
+  # The routed level is extracted with the kit's rules and the technology
+  # LEF's cut resistance (set by wire_rc.tcl), and scaled as sign-off's corner
+  # parasitics are: capacitance times 1.12 at the slow corner, 0.88 at the
+  # fast one and 1.0 at the typical one, resistance nominal at all three.
+  set rc_scale [dict get {slow 1.12 fast 0.88 typ 1.0} $::env(CORNERS)]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -res_factor $rc_scale -cc_factor $rc_scale -gndc_factor $rc_scale
+  adjust_rc -res_factor 1.0 -cc_factor $rc_scale -gndc_factor $rc_scale
   set spef [file rootname $::env(LIB_OUTPUT)].spef
   write_spef $spef
   read_spef $spef
   set_propagated_clock [all_clocks]
-  utl::report "model from the routed level, RC scaled by $rc_scale"
+  utl::report "model from the routed level, capacitance scaled by $rc_scale"
 } else {
   estimate_parasitics -placement
   # The placed database has no clock tree, and its unbuffered clock net gave

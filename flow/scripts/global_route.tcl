@@ -51,8 +51,10 @@ utl::report "after global route"
 report_worst_slack -max
 report_worst_slack -min
 
-# Extracted routes came out up to 21% slower than this estimate on most nets,
-# so the repair keeps that much slew in hand.
+# The slew repairs see the wire capacitance of the worst nets, and keep in
+# hand the estimate's remaining error against extraction (doc/constraints.rst).
+wire_rc slew
+estimate_parasitics -global_routing
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 
 # Long input wires run side by side under a macro's pin edge, where the
@@ -84,6 +86,7 @@ if { [info exists grt_macro_slew_margin] } {
     $net setDoNotTouch 0
   }
 }
+wire_rc timing
 
 global_route -start_incremental
 detailed_placement

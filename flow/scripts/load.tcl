@@ -30,7 +30,7 @@ if { [file extension $::env(STAGE_INPUT)] == ".v" } {
 }
 
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/$::env(PLATFORM)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/wire_rc.tcl
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

@@ -10,6 +10,7 @@ if { [info exists channel_repeater_spacing] } {
   source [file dirname $::env(LEVEL_SETTINGS)]/channel_repeaters.tcl
 }
 
+wire_rc slew
 estimate_parasitics -placement
 
 repair_design

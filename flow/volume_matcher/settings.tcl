@@ -127,7 +127,12 @@ set cts_gate_buffer      sg13g2_buf_4
 # Metal2 is kept clear for pin access, which speeds the detailed router.
 set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set grt_setup_margin      0.0
-set grt_slew_margin       25
+
+# The slew view's estimate came within 1.22 times the extracted slew on the
+# 50 worst nets of run S5, so the repair keeps 1 - 0.9 / 1.22 of the limit in
+# hand (doc/constraints.rst). Long inputs under a macro's pin edge came out up
+# to 2.25 times the estimate, so the nets into the macros keep more.
+set grt_slew_margin       26
 set grt_macro_slew_margin 60
 set grt_cap_margin        10
 set grt_hold_margin       0.1
