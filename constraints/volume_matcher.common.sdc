@@ -22,6 +22,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.030 [all_outputs]
 
+# Outputs that run into the top's channels carry the wire of the worst copy
+# at the top, from the extraction of run S5 (doc/constraints.rst, 3.3).
+set_load 0.150 [get_ports {result_data[*] result_kind result_valid scan_out[*]}]
+set_load 0.230 [get_ports {dist_flash_ready dist_point_ready}]
+set_load 0.100 [get_ports dist_register_ready]
+
 set_max_transition 1.0 [current_design]
 set_max_transition 0.5 -clock_path [all_clocks]
 

@@ -84,6 +84,19 @@ name    = ["*"]
 driver  = "sg13g2_buf_2"
 load_ff = 30.0
 
+# Outputs that carry the top's wire of the worst copy
+[[timing.port]]
+name    = ["result_data*", "result_kind", "result_valid", "scan_out*"]
+load_ff = 150.0
+
+[[timing.port]]
+name    = ["dist_flash_ready", "dist_point_ready"]
+load_ff = 230.0
+
+[[timing.port]]
+name    = ["dist_register_ready"]
+load_ff = 100.0
+
 # ----------------------------------------------------------------------------
 # Scan, added by the flow
 # ----------------------------------------------------------------------------
