@@ -253,9 +253,15 @@ flat-timing-cases:
 	tests/cases/flat_timing/run_cases.sh $(FLAT_TIMING_DIR)/volume_matcher $(FLAT_TIMING_DIR)/cases \
 	  signoff/volume_matcher.toml $(SIGNOFF_DIR)/volume_matcher
 
+# The final databases are held to the scan link limit as well, which the
+# check must be seen to fail on a limit that no link meets.
 check-final-floorplan:
-	$(MAKE) LEVEL=volume_matcher check CHECK_DB=$(BUILD)/volume_matcher/6_final.odb
-	$(MAKE) LEVEL=nishio_fm check CHECK_DB=$(BUILD)/nishio_fm/6_final.odb
+	$(MAKE) LEVEL=volume_matcher check CHECK_DB=$(BUILD)/volume_matcher/6_final.odb CHECK_SCAN_LINKS=1
+	$(MAKE) LEVEL=nishio_fm check CHECK_DB=$(BUILD)/nishio_fm/6_final.odb CHECK_SCAN_LINKS=1
+	@if $(MAKE) LEVEL=volume_matcher check CHECK_DB=$(BUILD)/volume_matcher/6_final.odb CHECK_SCAN_LINKS=1 \
+	    CHECK_SETTINGS=tests/cases/floorplan/short_scan_link.tcl > $(BUILD)/scan_link_case.log 2>&1; then \
+	  echo "check-final-floorplan: the check passed a scan link over its limit"; exit 1; fi
+	@echo "expected failure, bad case with a 1 um link limit: $$(grep -E '^FAIL  longest scan link' $(BUILD)/scan_link_case.log)"
 
 check-final-scan:
 	$(MAKE) LEVEL=volume_matcher check-scan SCAN_INPUT=$(BUILD)/volume_matcher/6_final.odb \
@@ -565,8 +571,10 @@ ci: $(B)/3_3_resize.odb flow/scripts/ci_checks.tcl
 CHECK_DB       ?= $(if $(filter nishio_fm,$(LEVEL)),$(B)/3_place.odb,$(B)/3_3_resize.odb)
 CHECK_SETTINGS ?= $(LEVEL_SETTINGS)
 
+CHECK_SCAN_LINKS ?= 0
+
 check: $(CHECK_DB) $(B)/2_1_floorplan.odb $(B)/1_synth.v
-	STAGE_INPUT=$(abspath $(CHECK_DB)) FLOORPLAN_DB=$(abspath $(B)/2_1_floorplan.odb) \
+	STAGE_INPUT=$(abspath $(CHECK_DB)) FLOORPLAN_DB=$(abspath $(B)/2_1_floorplan.odb) CHECK_SCAN_LINKS=$(CHECK_SCAN_LINKS) \
 	SYNTH_NETLIST=$(abspath $(B)/1_synth.v) \
 	CHECK_SETTINGS=$(abspath $(CHECK_SETTINGS)) \
 	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl

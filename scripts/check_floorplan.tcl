@@ -13,6 +13,13 @@
 set target_signal_top   Metal5
 set sync_wrappers       {bit_sync reset_sync}
 
+# A sg13g2_sdfrbpq_1 reaches 0.9 ns of slew at 134 fF at the aged slow corner,
+# about 450 um of wire between neighbours (0.25 fF/um there) with its loads'
+# pins, and a drive-2 flip-flop twice that. No scan input may stand farther
+# from the flip-flop that drives it, whichever stage made the link, since the
+# repairs must buffer a longer one.
+set scan_link_max_length 450.0
+
 # Partition
 set target_aspect       1.6
 set target_aspect_tol   0.01
@@ -567,8 +574,34 @@ proc chain_loads { net out_term } {
   return [list $found $reached]
 }
 
+# Distance to a scan input from the flip-flop that drives it, over the
+# flip-flop's drive (the number that ends its name), or zero for a buffered
+# link
+proc link_span { inst } {
+  set scan_input [$inst findITerm SCD]
+  set net [$scan_input getNet]
+  if { $net == "NULL" } {
+    return 0.0
+  }
+  lassign [$scan_input getAvgXY] found x y
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      if { ![[[$iterm getInst] getMaster] isSequential] } {
+        return 0.0
+      }
+      lassign [$iterm getAvgXY] found driver_x driver_y
+      set drive 1
+      regexp {_([0-9]+)$} [[[$iterm getInst] getMaster] getName] -> drive
+      return [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $::dbu / $drive}]
+    }
+  }
+  return 0.0
+}
+
 set chained 0
 set lengths {}
+set longest_link 0.0
+set longest_name ""
 for { set index $scan_port_first } { $index < $scan_port_first + $scan_chain_count } { incr index } {
   set net [[$block findBTerm "$scan_in_port\[$index\]"] getNet]
   set out_term [$block findBTerm "$scan_out_port\[$index\]"]
@@ -588,6 +621,11 @@ for { set index $scan_port_first } { $index < $scan_port_first + $scan_chain_cou
     set last [lindex $next 0]
     lappend domains [clock_domain $last]
     incr length
+    set span [link_span $last]
+    if { $span > $longest_link } {
+      set longest_link $span
+      set longest_name [$last getName]
+    }
     set net [[$last findITerm Q] getNet]
   }
   incr chained $length
@@ -602,6 +640,14 @@ for { set index $scan_port_first } { $index < $scan_port_first + $scan_chain_cou
   lappend chain_lengths([lindex $domains 0]) $length
 }
 check { $chained == $scan_flops } "$chained of $scan_flops scan flip-flops in chains"
+# Links are held to the limit once the global route's repair has run.
+if { $::env(CHECK_SCAN_LINKS) } {
+  check { $longest_link <= $scan_link_max_length } [format \
+    "longest scan link %.0f um for drive 1 (into %s), limit %.0f um" $longest_link $longest_name $scan_link_max_length]
+} else {
+  puts [format "NOTE  longest scan link %.0f um for drive 1 (into %s), not judged before global route" \
+    $longest_link $longest_name]
+}
 
 foreach domain [array names chain_lengths] {
   set in_domain $chain_lengths($domain)
