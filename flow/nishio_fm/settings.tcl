@@ -190,3 +190,13 @@ set droute_end_iteration   64
 # The channel repeaters' long runs into the register bridge left one antenna
 # violation after the third round (46, 4, 2, 1 by round).
 set antenna_droute_rounds  5
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# The ECO repairs on extraction, so its margin covers only the new route's
+# differences. Its buffers go onto their nets' routes first and may then move
+# this far, in um, to a legal site.
+set eco_slew_margin       10
+set eco_max_displacement  {50 20}

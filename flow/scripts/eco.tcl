@@ -76,7 +76,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+if { ![info exists eco_slew_margin] } {
+  set eco_slew_margin $grt_slew_margin
+}
+repair_design -slew_margin $eco_slew_margin -cap_margin $grt_cap_margin
 
 # Only new and resized cells are legalized, so the rest keep their places.
 set changed {}
@@ -91,7 +94,74 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "[llength $changed] cells added or resized"
-detailed_placement
+
+# The repair places its buffers on a Steiner tree of the pins, which at the
+# top runs through the partitions, and in S5 the legalizer then moved them up
+# to 334 um from their nets (2.044 ns). Each new buffer goes first to the
+# nearest point of the route that its net had, found from the original net's
+# guides, and may then move no farther than the ECO's displacement limit.
+proc routed_net { net } {
+  while { $net != "NULL" && [llength [$net getGuides]] == 0 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || [info exists ::before([$driver getName])] } {
+      return "NULL"
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
+set snapped 0
+foreach inst $changed {
+  if { [info exists before([$inst getName])] } {
+    continue
+  }
+  set net "NULL"
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      set net [routed_net [$iterm getNet]]
+    }
+  }
+  if { $net == "NULL" } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set gx [expr {min(max($x, [$box xMin]), [$box xMax])}]
+    set gy [expr {min(max($y, [$box yMin]), [$box yMax])}]
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    if { $best == "" || $distance < [lindex $best 0] } {
+      set best [list $distance $gx $gy]
+    }
+  }
+  $inst setLocation [lindex $best 1] [lindex $best 2]
+  incr snapped
+}
+utl::report "$snapped new buffers placed on their nets' routes"
+
+if { [info exists eco_max_displacement] } {
+  set legalized [catch { detailed_placement -max_displacement $eco_max_displacement } message]
+} else {
+  set legalized [catch { detailed_placement } message]
+}
+if { $legalized != 0 } {
+  utl::warn FLW 189 "ECO rejected, its cells could not be legalized: $message"
+  file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+  file mtime $::env(STAGE_OUTPUT) [clock seconds]
+  exit
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
