@@ -78,6 +78,15 @@ set scan_band_height   20.0
 # ------------------------------------------------------------------------------
 
 set place_density      0.60
+
+# Kept free of the global placer's cells: the south strip at the match
+# channel's mouth, which holds the fenced match buffer, and the crossing of
+# the middle channel with the match channel between the partitions' pin
+# clusters. With the placer's cells at 50% and 32% there, the global route
+# detoured nets by several millimetres around them.
+#                   name          x0      y0      x1      y1
+set place_keepouts {match_mouth   1700.0  0.0     2000.0  45.0
+                    junction      1650.0  1160.0  2000.0  1210.0}
 set place_pad_global   0
 set place_pad_detail   0
 
@@ -127,8 +136,10 @@ set clock_branch_turn      100.0
 # are clocked this long after its pin at the slow corner, on average (run G2).
 # A pad adds about 0.1 ns on the trunk layers' wire, so the balance takes half
 # of 0.12 ns as its tolerance. At 0.08 the branches overtook each other in
-# turn and never settled.
-set clock_pad_buffer        sg13g2_buf_2
+# turn and never settled. The last register pad forks to the top region's
+# tree and down the match channel, about 600 um, which a sg13g2_buf_2 drove
+# at 0.565 ns of slew on the global route.
+set clock_pad_buffer        sg13g2_buf_4
 set clock_pad_delay         0.12
 set clock_pad_limit         80
 set clock_trim_limit        40
