@@ -13,7 +13,6 @@
 
 set repeater_master [[ord::get_db] findMaster $channel_repeater_cell]
 set repeater_half   [expr {[$repeater_master getWidth] / 2}]
-set diode_master    [[ord::get_db] findMaster $antenna_diode]
 set row_height      [[[lindex [$block getRows] 0] getSite] getHeight]
 set spacing         [expr {round($channel_repeater_spacing * $dbu)}]
 set inset           [expr {round($channel_repeater_inset * $dbu)}]
@@ -175,14 +174,6 @@ foreach net [$block getNets] {
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output
 
-    # A run between two repeaters is up to the spacing long on Metal2, which
-    # is over the antenna ratio of one repeater's gate. In run S3 the diode
-    # repair left one such run at 346 against 200 after five rounds, so every
-    # repeater gets its own diode beside it.
-    set diode [odb::dbInst_create $block $diode_master "${name}_diode"]
-    $diode setLocation [expr {$centre + $repeater_half}] [expr {$y - $y % $row_height}]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $input
     lappend chain [list $y $output]
     set input $output
     incr repeaters
@@ -202,7 +193,7 @@ foreach net [$block getNets] {
   }
   incr chains
 }
-utl::report "$chains wires climb the channels behind $repeaters repeaters, each with a diode"
+utl::report "$chains wires climb the channels behind $repeaters repeaters"
 if { $skipped != {} } {
   utl::report "left to the repairs: $skipped"
 }

@@ -98,8 +98,10 @@ set place_pad_detail   0
 # between two of them may lie on Metal2 from end to end, 120 um2 of metal:
 # against a sg13g2_buf_4's gate (0.3146 um2) that is a ratio of 381, over the
 # limit of 200, and no diode helps on Metal2 unless the router joins it below
-# Metal3. In runs S3 to S5 such a run took all five antenna rounds. A
-# sg13g2_buf_8's gate (0.7254 um2) holds it at 165.
+# Metal3. In runs S3 to S5 such a run took all five antenna rounds, with a
+# diode beside every repeater. A sg13g2_buf_8's gate (0.7254 um2) holds it at
+# 165 without one, in about the room that a buf_4 and its diode took at the
+# channels' mouths.
 set channel_repeater_cell    sg13g2_buf_8
 set channel_repeater_spacing 600.0
 set channel_repeater_inset   5.0
