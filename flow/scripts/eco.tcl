@@ -75,6 +75,10 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [[$inst getMaster] getName]
 }
 
+# The new nets of the repair have no extracted parasitics, so they are
+# estimated with the slew view, as at global route. With the timing view an
+# ECO buffer on S5's top left its own net at 1.35 ns.
+wire_rc slew
 global_route -start_incremental
 if { ![info exists eco_slew_margin] } {
   set eco_slew_margin $grt_slew_margin
