@@ -206,8 +206,9 @@ The partition drives the top's wire from its own output registers, so each
 output is closed to the load that it carries at the top. The loads below are
 the worst of the four copies in the extraction of run S5's top, wire and
 pins, rounded up to the next 10 fF. ``volume_matcher.common.sdc`` sets them,
-and ``signoff/volume_matcher.toml`` holds the SDC to them. Every other output
-keeps the 30 fF of section 1.2.
+and ``signoff/volume_matcher.toml`` holds the SDC to them. The groups hold
+every output of the partition, and the top's own outputs keep the 30 fF of
+section 1.2.
 
 ===================================================  ==========  ===========  ========
 Outputs                                              Worst copy  Worst net    Load

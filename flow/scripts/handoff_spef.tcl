@@ -4,9 +4,8 @@
 
 read_db $::env(STAGE_INPUT)
 
-# The flow's set_layer_rc leaves 2 ohms a via in the database, a tenth of the
-# technology LEF's figure. Sign-off extracts with the LEF's cut resistance, so
-# it is put back here before extraction.
+# Sign-off extracts with the technology LEF's cut resistance, so it is set
+# here from the LEF before extraction, whatever the database holds.
 set lef_file [open $::env(TECH_LEF)]
 set lef_text [read $lef_file]
 close $lef_file
