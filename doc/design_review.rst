@@ -177,3 +177,109 @@ freeze and changed the RTL (specification section 9).
      - ``test=reg_reset``, ``test=core_reset`` and ``test=both_resets``
        (a held write of DRIFT_SCALE with the reset swept over 35 cycles,
        acknowledged and pending), the test plan's section on the bridge
+
+5 Findings of release 1.0
+=========================
+
+Release 1.0 (run S5) left the top open on slew, and its hand-off views had
+defects. The findings below changed the implementation, not the
+specification. Each names the run that covers it. The release run of the
+fixes, S6, stopped in the top's detailed route before sign-off, so a finding
+that needs the routed top is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The global route's estimate gave 1.60 times less slew than
+       extraction on the top's 50 worst nets, and 2.16 times less on
+       ``u_register_bridge/access_address[1]`` (0.601 against 1.298 ns),
+       because the flow took the platform's 2 ohm a cut and 0.086 fF/um on
+       Metal5 where sign-off extracts with 20 ohm and about 0.22 fF/um on
+       bundled wires.
+     - high
+     - Wire RC from the kit's extraction rules, the technology LEF's cut
+       resistance and capacitance fitted to sign-off's extraction, in a
+       timing view and a slew view, with the slew margin derived from the
+       measured error (``doc/constraints.rst``, section 5.5).
+     - runs/w1_wire_rc.rst: S5's routes (1.03 times on the slew view) and
+       run V6 (1.04 times, worst pin 0.846 ns); the top's routed
+       correlation is open
+   * - I2
+     - Every partition output was closed to 30 fF, but at the top the
+       worst copies drove up to 216 fF of wire (``u_volume1``'s readies and
+       result outputs).
+     - medium
+     - Each output closed to the worst copy's extracted load of S5, 100 to
+       230 fF (``doc/constraints.rst``, section 3.3).
+     - run V6, ``SIGNOFF PASS`` with the loads (runs/w2_partition_loads.rst);
+       S6 built the same partition
+   * - I3
+     - A drive-1 bridge register drove a scan link and two buffers 550 um
+       away (194 fF). No repair buffered it, since the estimate saw 88 fF,
+       and no check held scan links to a length.
+     - medium
+     - The estimate of I1, and a limit of 450 um a unit of drive on every
+       scan link in the final databases. Moving the bridge's registers to
+       their loads congested the middle channel and was set aside.
+     - the check on S5's final databases (top fails at 690 um, partition
+       passes at 443 um) and its 1 um bad case (runs/w3_bridge_links.rst);
+       the bridge's slew at the top is open
+   * - I4
+     - The ECO repair took 13 violations to 9, but its buffers, placed on
+       Steiner points inside the partitions, were legalized up to 334 um
+       from their nets, so the ECO was set aside.
+     - medium
+     - Each new buffer goes to the nearest point of its net's global route
+       and may move 50 um across and 20 um up or down to a site; the strips
+       and channels were 4 to 25% used in S5.
+     - run E6 on S5's routed top, accepted with 4 pins left at 1.106 ns
+       (runs/w4_eco_placement.rst)
+   * - I5
+     - The top's route passed its antenna check only in its fifth round, on
+       600 um Metal2 runs into ``sg13g2_buf_4`` channel repeaters (ratio 350
+       against 200), which a diode helps only where the router joins it
+       below Metal3.
+     - medium
+     - ``sg13g2_buf_8`` repeaters, whose gate holds such a run at 165.
+     - open: S6 stopped before the antenna check
+       (runs/w5_repeater_antennas.rst)
+   * - I6
+     - In the top's GDS every standard cell inside the partition cell, and
+       36 SRAM leaf cells shared by both macros, held every shape twice.
+     - low
+     - Each block merged from its own GDS with every cell kept once, and a
+       GDS check that fails on a doubled or twice defined cell.
+     - ``make handoff`` on S5's build, with its bad cases, and S6's
+       partition GDS (36 shared cells kept once)
+   * - I7
+     - The hand-off netlists were not simulated.
+     - low
+     - ``make handoff`` compares them with the netlists that sign-off's
+       gate-level simulation ran, and fails on one changed cell.
+     - ``make handoff`` on S5's build, with its bad cases
+   * - I8
+     - The reset check's bad cases printed bare ``reset_xcheck FAIL`` lines,
+       so a passing log read as a failed check.
+     - low
+     - Each bad case is printed as an expected failure, and must fail with
+       unknown outputs.
+     - ``check-reset-x`` in CI on 979330e
+   * - I9
+     - With the fixes of I1 and I2 the top's timing-driven placement filled
+       the south strip at the match channel's foot to 50% (36% in S5) with
+       the fenced match buffer and the repair's buffers, and the global
+       route detoured clock nets there by millimetres. S6's detailed route
+       stopped after 43 iterations with 19 markers at that foot.
+     - high
+     - Soft keepouts for the global placer at the junction, buffered
+       register clock pads and repeaters without diodes took the global
+       route back to 9 rounds with 0.295 ns of clock slew. The detailed
+       route at the foot is not fixed.
+     - open: runs S6, D6 and X8 (runs/s6_release.rst)

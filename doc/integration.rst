@@ -15,6 +15,14 @@ of section 5. The ports and registers are specified in the interface
 document and the processing in the specification. Figures in these notes
 come from the release run named beside each table.
 
+These notes describe release 1.0 (commit 2c04d94, run S5). The commits after
+it close the partition's outputs to the top's loads (constraints, section
+3.3), take the flow's wire RC from sign-off's extraction (section 5.5
+there), change the top's channel repeaters and placement, assemble each GDS
+with every cell once and compare the hand-off netlists with sign-off's. Their
+release run, S6, stopped in the top's detailed route before any sign-off
+check (``runs/s6_release.rst``), so no figure below comes from them.
+
 2 Outlines and pins
 ===================
 

@@ -351,3 +351,64 @@ cell area without macros.
      - 0
      - 271,539
      - ``s5_release.rst``
+   * - V6
+     - volume_matcher
+     - GDS, sign-off (PASS), kit wire RC and the top's output loads
+     - +0.265
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 564,880
+     - ``w1_wire_rc.rst``, ``w2_partition_loads.rst``
+   * - T6
+     - nishio_fm
+     - global route, on V6's views, keepouts, buf_4 pads, no repeater diodes
+     - +0.023 (global route)
+     - 0
+     - +0.097 (fast, global route)
+     - 0
+     - not run
+     - not read
+     - ``w5_repeater_antennas.rst``
+   * - E6
+     - nishio_fm
+     - ECO stage of 979330e on S5's routed top
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 markers
+     - not read
+     - ``w4_eco_placement.rst``
+   * - S6
+     - volume_matcher
+     - GDS and timing views; same stages as V6, not signed off in S6
+     - +0.280 (global route)
+     - 0
+     - +0.100 (fast, global route)
+     - 0
+     - not run
+     - not read
+     - ``s6_release.rst``
+   * - S6
+     - nishio_fm
+     - detailed route, stopped after 43 iterations with 19 markers
+     - +0.023 (global route)
+     - 0
+     - +0.097 (fast, global route)
+     - 0
+     - 19 markers
+     - not read
+     - ``s6_release.rst``
+   * - D6, X8
+     - nishio_fm
+     - detailed route to its 10th and 4th iteration (S6's global route; S6
+       without the keepout at the match channel's mouth)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 483 and 982 markers
+     - not read
+     - ``s6_release.rst``

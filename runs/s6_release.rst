@@ -1,0 +1,69 @@
+==========================================
+S6: release run of 1.1, stopped at the top
+==========================================
+
+1 Run
+=====
+
+S6 is ``make signoff NUM_CORES=8`` in a fresh clone of 8e5d43f with an empty
+build folder, started at 08:52 UTC, to be followed by ``make handoff``. It
+carries the fixes of runs W1 to W5: the kit's wire RC in a timing and a slew
+view, the partition outputs closed to the top's loads, the scan link limit,
+the ECO buffers on their nets' routes, ``sg13g2_buf_8`` channel repeaters
+without diodes, the placer's keepouts at the match channel's mouth and the
+middle channel crossing, and ``sg13g2_buf_4`` register clock pads.
+
+The partition was built to GDS and its timing views were written. Its final
+DEF and slow timing view have the same digests as run V6's, whose sign-off
+gave ``SIGNOFF PASS`` (setup +0.265 ns, hold +0.083 ns, 30 checks passed).
+Its route needed one antenna round, and its ECO stage found nothing to
+repair (worst extracted slew 0.846 ns).
+
+The top's global route converged in 9 rounds of rip-up with the figures of
+run T6 (its database has the same digest as T6's at ``NUM_CORES=8``). Its
+detailed route did not converge. The run was stopped after 43 iterations
+and 2 h 3 min of that stage, with 19 markers left. ``make signoff`` ran no
+sign-off check, and ``make handoff`` was not run.
+
+.. code-block:: text
+
+   Number of violations by iteration (DRT-0199), top:
+   11204 5158 4901 1023 884 795 752 743 725 700 483 353 228 224 224 203 198
+   496 177 177 135 106 97 96 96 96 96 35 35 35 35 35 24 24 24 19 19 19 19 19
+   19 19 19
+
+S5's top reached none in 8 iterations (9830, 3525, 3275, 121, 40, 24, 24,
+0). The late iterations of S6 took up to 15 minutes each on one thread.
+
+2 Cause
+=======
+
+A detailed route of S6's global route alone to its tenth iteration (run D6,
+same digests) left 483 markers, 331 shorts and 152 spacing faults. 397 of
+them lie within 50 um of (1,800, 0) um, the south edge where the match
+results, clock and reset leave the chip at the foot of the match channel,
+and the nets involved are the match buffer's own (``u_result_merge``
+spare words, ``mr_data``). S6's global route holds 359 cells in the south
+strip between x = 1,700 and 2,000 um, 52% of its area, where S5 held 245 at
+36%: 380 fenced cells of the match buffer (353 in S5) and the buffers that
+the slew view's repair adds to their long nets, all legalized into the
+fence. The keepout keeps the placer's other cells out of that strip but not
+the repair's buffers.
+
+A third top (run X8, the same commit without the keepout at the mouth)
+placed 347 cells in that strip (50%) and gave the same route: 11,219, 4,720,
+4,504 and 982 markers in the first four iterations, against 11,204, 5,158,
+4,901 and 1,023 in S6. The keepout is therefore not the cause, and the
+crowding comes from the match buffer's fence with the repair's buffers.
+
+3 Not run, and next
+===================
+
+S6 gives no sign-off verdict, flat timing, scan shift, trunk audit, IR drop,
+correlation of the top or hand-off, and release 1.0 (2c04d94, run S5) stays
+the last complete build. The next attempt must leave the detailed router
+room at the match channel's foot before a new release run, for example by
+spreading the fence over its whole width, moving the junction ports apart,
+or keeping the repair's buffers of the match buffer's nets out of the strip,
+each judged on the first four iterations of the detailed route against S5's
+121 markers.

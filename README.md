@@ -10,7 +10,7 @@ in two levels: the top `nishio_fm`, an L with its north-east quarter notched
 for the flash finder, and the partition `volume_matcher`, placed four times,
 each with four SRAM macros.
 
-![Whole chip, run S5: the four partitions (blue) with their SRAMs (dark blue), the top's own cells (orange) and the 40 um channels](runs/pictures/nishio_fm_chip.png)
+![Whole chip, run S5 (release 1.0): the four partitions (blue) with their SRAMs (dark blue), the top's own cells (orange) and the 40 um channels](runs/pictures/nishio_fm_chip.png)
 
 ## Release 1.0
 
@@ -23,6 +23,27 @@ slew against 1.0 ns at the slow corner. Every other check passes, among them
 flat timing over both levels with the clock spread and transition, and the
 clock trunk audit, which finds every trunk segment of both levels on Metal4
 or Metal5 at double width. The one miss of S5 stands in `signoff/pending`.
+
+## After release 1.0
+
+The commits after 2c04d94 attack the causes of S5's slew miss and fix the
+hand-off's defects. The flow's estimates take their wire and via RC from
+sign-off's extraction, which brings the global route's estimate on S5's 50
+worst top nets from 1.60 to 1.03 times below the extracted slew
+(`runs/w1_wire_rc.rst`). The partition's outputs are closed to the top's
+loads, 100 to 230 fF, and the partition built so (run V6) signs off with
+setup +0.265 ns, hold +0.083 ns and a worst extracted slew of 0.846 ns.
+Scan links are held to a length, the ECO puts its buffers on their nets'
+routes (accepted on S5's top, 13 pins to 4), the channel repeaters are
+`sg13g2_buf_8`, the GDS holds every cell once, and the hand-off netlists are
+compared with sign-off's.
+
+There is no release 1.1. Its release run, S6 (8e5d43f), built the partition
+and stopped in the top's detailed route after 43 iterations with 19 markers,
+at the foot of the match channel, where the fenced match buffer and the
+repair's buffers crowd the south strip (`runs/s6_release.rst`). So
+`make signoff` at the current commit does not complete at the top, and no
+sign-off figure of these commits exists for the top.
 
 ## Targets and results
 
@@ -68,8 +89,10 @@ later change in the register bridge (815d5b0, specification section 9).
 - `scripts/` the project's own checks: flat timing with skew, insertion and
   clock slew (`flat_timing/`), TopMetal2 spacing and the clock trunk audit
   (`layout_checks/`), the scan shift simulation (`scan_shift/`), the
-  four-state reset check (`reset_xcheck/`), the floorplan check, the hand-off
-  checks (`handoff/`) and the pin map of the integration notes.
+  four-state reset check (`reset_xcheck/`), the floorplan check with its scan
+  link limit, the hand-off checks and GDS merge (`handoff/`), the wire RC fit
+  and the estimate-against-extraction report (`rc_correlation/`) and the pin
+  map of the integration notes.
 - `signoff/` the sign-off configuration of each level, the locked limits and
   the pending list; `designs/` the design descriptions that it reads.
 - `runs/` the table and records of runs, the sign-off record
@@ -103,8 +126,9 @@ nothing, macro legality, unconnected supplies); runs the floorplan check
 (which must also fail on `tests/cases/floorplan/`); runs
 `signoff run --early` on the placed partition and on the synthesized top;
 and shifts a pattern through every chain of the placed partition (which must
-also fail on the broken chains that `tests/cases/scan_shift/` makes). It
-takes about 13 minutes.
+also fail on the broken chains that `tests/cases/scan_shift/` makes). The
+reset check prints its bad cases as expected failures. It took 8 min 49 s on
+a clean clone of 979330e.
 
 ## Release run and hand-off
 
@@ -114,19 +138,28 @@ make handoff NUM_CORES=8
 ```
 
 `make signoff` builds both levels to GDS: the partition first, then its
-timing views one corner a session, then the top. In the route stage the
-clock trunks are routed alone on Metal4 and Metal5 and then held as fixed
-metal while the other nets are routed. An ECO stage after the detailed route
-repairs slew and capacitance on extracted parasitics and keeps the routed
-database when the repair leaves markers, antennas, no fewer violations or a
-worse slew. The target then runs `signoff run --record` on the partition and
+timing views one corner a session, then the top. Every estimate of the flow
+takes its wire and via RC from `flow/<level>/wire_rc.tcl`, fitted to
+sign-off's extraction (`doc/constraints.rst`, section 5.5): the slew repairs
+use the capacitance of the worst nets and keep 26% of the limit in hand,
+everything else the mean. In the route stage the clock trunks are routed
+alone on Metal4 and Metal5 and then held as fixed metal while the other nets
+are routed. An ECO stage after the detailed route repairs slew and
+capacitance on extracted parasitics, puts each new buffer on its net's
+global route, and keeps the routed database when the repair leaves markers,
+antennas, no fewer violations or a worse slew. Each level's GDS is streamed
+with its blocks empty and merged with each block's own GDS, every cell kept
+once. The target then runs `signoff run --record` on the partition and
 on the top, and the project's own checks on the final layouts: flat timing
 over both levels in both modes at the slow, typical and fast corners, with
 the core clock's spread (0.6 ns), insertion delay (5.1 ns) and clock
 transition at every clock-tree pin (0.5 ns), and its bad cases on the
-partition alone; the floorplan check; the scan shift simulation through every
+partition alone; the floorplan check, with every scan link held to 450 um a
+unit of drive and a bad case that must fail; the scan shift simulation through every
 chain of both final netlists; the four-state reset check; TopMetal2 spacing
-on both GDS; and the clock trunk audit on both final databases. Every check
+on both GDS; the clock trunk audit on both final databases; and the
+correlation of the global route's estimate with sign-off's extraction on
+the 50 worst nets of each level (`build/LEVEL/rc/rc_correlation.rpt`). Every check
 runs, and the target fails at the end if any of them failed. Static IR drop
 is judged by the sign-off command against the locked 1% of each level, so
 the project has no check of its own for it. Each stage's wall time goes to
@@ -140,14 +173,18 @@ off.
 `make handoff` writes the views of both levels into `build/handoff/` with a
 manifest (GDS, LEF, Liberty at three corners, netlists with and without
 supply pins, SPEF at both RC corners, SDC of both modes, timing reports, the
-grade set-up with its check and the trunk audit). Section 8 of
-`doc/integration.rst` lists each view and how it was checked. It took
+grade set-up with its check and the trunk audit). The GDS check fails on a
+doubled or twice defined cell, and the netlists are compared with those that
+sign-off's gate-level simulation ran; both are seen to fail on bad cases.
+Section 8 of `doc/integration.rst` lists each view and how it was checked. It took
 3 min after S5.
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure, its cause and the
-attempts made. From run S5:
+attempts made. The top's detailed route at the match channel's foot is open
+since S6 (above), and with it every sign-off figure of the top after
+release 1.0. From run S5:
 
 - Top slew up to 1.298 ns at 13 pins against 1.0 ns at the slow corner
   (typical and fast pass). The worst four are on one register bridge
@@ -166,19 +203,21 @@ Weaknesses seen and left:
 
 - The top's route needed all five antenna rounds in S5. The last violation
   was on a run between two channel repeaters, whose own diode did not clear
-  it, so a small change in the top may stop the route stage again (run S3
-  stopped there before the diodes were added).
+  it. The repeaters are now `sg13g2_buf_8`, whose gate holds such a run at
+  a ratio of 165, but no top has been routed with them (S6 stopped before
+  its antenna check).
 - The top's sign-off reads a clock skew of 0.471 ns with the partitions as
   timing models. Flat timing over both netlists gives the chip's figure.
 - The top's static IR drop (0.481%) peaks at the junction of the L
   (2,226, 1,168 um in S2b), the point furthest from the TopMetal2 feeds at
   the die's west and east edges, where the partitions' currents meet.
-- The flow's database holds a tenth of the kit's via resistance, which its
-  own timing reads. Sign-off and the hand-off SPEF take the technology
-  LEF's values.
-- In the top's GDS the standard cells inside the partition cell hold every
-  shape twice (the kit's layouts merged with the partition GDS's copies).
-  The shapes coincide.
+- In release 1.0 the flow's database holds a tenth of the kit's via
+  resistance, and the top's GDS holds the standard cells inside the
+  partition cell, and 36 SRAM leaf cells, twice. Both are fixed after it.
+- The top's global route converges only with no layer adjustment (0.05 and
+  0.1 left two gcells at a partition corner one track over), and the slew
+  view's margin of 26% rests on S5's worst ratio of 1.22, where V6's own
+  routes gave 1.275.
 - The partition is 26,688 cells at synthesis against the plan's 16,500, at
   the smallest accepted lane count, and the whole chip about 145,000 placed
   cells against the plan's 78,000. The outlines follow from these sizes.
