@@ -33,7 +33,7 @@ set row_min_width      14.0
 # Output buffer of the match results, fenced beside its ports
 set match_buffer_cells      {u_result_merge/mr_data* u_result_merge/mr_valid* \
                              u_result_merge/spare_* u_result_merge/u_spare_gate/*}
-set match_buffer_half_width 200.0
+set match_buffer_half_width 300.0
 
 # ------------------------------------------------------------------------------
 # Pins

@@ -139,17 +139,31 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region $fence_x0 0 $fence_x1 $fence_y1
 set group [odb::dbGroup_create $region match_buffer]
 
-# Each member moves to the nearest point of the fence.
+# The members keep their order across the strip but are spread evenly over
+# the whole fence, and each moves to the nearest row of it. Moved to the
+# nearest point of the fence instead, they stood together at the match ports
+# with the repair's buffers, 52% of the strip there, and run S6's detailed
+# route stopped with 19 markers at that spot.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fenced {}
 dict for {name unused} $members {
   set inst [$block findInst $name]
   if { $inst == "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed] } {
     continue
   }
+  lassign [$inst getLocation] x y
+  lappend fenced [list $x $inst]
+}
+set fenced [lsort -integer -index 0 $fenced]
+set count [llength $fenced]
+set rank 0
+foreach entry $fenced {
+  set inst [lindex $entry 1]
   $group addInst $inst
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
-  set x [expr {min(max($x, $fence_x0), $fence_x1 - $width)}]
+  set x [expr {$fence_x0 + round(double($rank) / max(1, $count - 1) * ($fence_x1 - $fence_x0 - $width))}]
+  incr rank
   set y [expr {min(max($y, 0), $fence_y1 - 2 * $row_height)}]
   $inst setLocation $x $y
 }
