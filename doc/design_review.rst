@@ -280,6 +280,9 @@ that needs the routed top is still open.
      - high
      - Soft keepouts for the global placer at the junction, buffered
        register clock pads and repeaters without diodes took the global
-       route back to 9 rounds with 0.295 ns of clock slew. The detailed
-       route at the foot is not fixed.
-     - open: runs S6, D6 and X8 (runs/s6_release.rst)
+       route back to 9 rounds with 0.295 ns of clock slew. The match
+       buffer's members are spread over a 600 um fence, which took the strip
+       to 28% and the detailed route to 261 markers at its fourth iteration
+       (S6 1,023, S5 121).
+     - open: runs S6, D6, X8 and X9 (runs/s6_release.rst); no release run
+       of the spread fence yet

@@ -412,3 +412,14 @@ cell area without macros.
      - 483 and 982 markers
      - not read
      - ``s6_release.rst``
+   * - X9
+     - nishio_fm
+     - detailed route to its 4th iteration, match buffer spread over a 600 um
+       fence (9e794a2)
+     - +0.035 (global route)
+     - 0
+     - +0.100 (fast, global route)
+     - 0
+     - 130 markers
+     - not read
+     - ``s6_release.rst``

@@ -56,14 +56,34 @@ placed 347 cells in that strip (50%) and gave the same route: 11,219, 4,720,
 4,901 and 1,023 in S6. The keepout is therefore not the cause, and the
 crowding comes from the match buffer's fence with the repair's buffers.
 
-3 Not run, and next
-===================
+3 Fix judged after S6
+=====================
+
+The fence's members had been moved to the nearest point of the fence, so
+every member that the placer left above the strip came down at its own x,
+beside the match ports. Run X9 spreads the members evenly over the fence in
+their order across the strip, and widens the fence from 400 to 600 um
+(9e794a2). It was judged on S6's partition views, to the fourth optimization
+iteration of the detailed route, at ``NUM_CORES=6``.
+
+=====================================  ================  ================  ================
+Figure (top)                           S5                S6                X9
+=====================================  ================  ================  ================
+cells in the strip x = 1,700-2,000 um  245 (36%)         359 (52%)         214 (28%)
+rounds of rip-up, global route         4                 9                 4
+setup, hold (fast), global route       not read          +0.023, +0.097    +0.035, +0.100
+worst clock slew, global route         not read          0.295 ns          0.411 ns
+markers by detailed route iteration    9830, 3525,       11204, 5158,      10865, 4624,
+                                       3275, 121, 40     4901, 1023, 884   3813, 261, 130
+=====================================  ================  ================  ================
+
+X9 was not routed to the end and has no sign-off figure. Its worst clock
+slew at global route, at the root of the spare words' gated clock, which now
+spans the wider fence, is closer to the 0.5 ns limit than S6's.
+
+4 Not run
+=========
 
 S6 gives no sign-off verdict, flat timing, scan shift, trunk audit, IR drop,
 correlation of the top or hand-off, and release 1.0 (2c04d94, run S5) stays
-the last complete build. The next attempt must leave the detailed router
-room at the match channel's foot before a new release run, for example by
-spreading the fence over its whole width, moving the junction ports apart,
-or keeping the repair's buffers of the match buffer's nets out of the strip,
-each judged on the first four iterations of the detailed route against S5's
-121 markers.
+the last complete build. A release run of 9e794a2 or later is the next step.

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 W3: the register bridge's long nets and scan links
-=================================================
+==================================================
 
 1 Diagnosis
 ===========

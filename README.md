@@ -41,9 +41,11 @@ compared with sign-off's.
 There is no release 1.1. Its release run, S6 (8e5d43f), built the partition
 and stopped in the top's detailed route after 43 iterations with 19 markers,
 at the foot of the match channel, where the fenced match buffer and the
-repair's buffers crowd the south strip (`runs/s6_release.rst`). So
-`make signoff` at the current commit does not complete at the top, and no
-sign-off figure of these commits exists for the top.
+repair's buffers crowd the south strip (`runs/s6_release.rst`). The match
+buffer's cells are now spread over a wider fence, which took that strip
+from 52% to 28% of its area and the detailed route's markers at its fourth
+iteration from 1,023 to 261 (run X9, S5 121), but no top has been routed to
+the end or signed off since release 1.0.
 
 ## Targets and results
 
