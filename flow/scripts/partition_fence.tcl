@@ -170,6 +170,36 @@ foreach entry $fenced {
 if { [llength [$group getInsts]] == 0 } {
   utl::error FLW 204 "no cells of the match result buffer found"
 }
+
+# A clock gate of the fence goes to the middle of the span of the registers
+# that it gates, where the tree builder puts the root of its tree. Spread by
+# its rank like the rest, the spare words' gate (a drive-1 cell) stood 270 um
+# east of its tree's root, and that wire gave the worst clock slew of run
+# X9's global route, 0.411 ns against 0.5 ns.
+foreach inst [$group getInsts] {
+  if { ![string match *lgcp* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gclk [$inst findITerm GCLK]
+  if { $gclk == "NULL" || [$gclk getNet] == "NULL" } {
+    continue
+  }
+  set xs {}
+  foreach load [[$gclk getNet] getITerms] {
+    if { $load != $gclk } {
+      lappend xs [lindex [[$load getInst] getLocation] 0]
+    }
+  }
+  if { $xs == {} } {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set x [expr {min(max($x, $fence_x0), $fence_x1 - [[$inst getMaster] getWidth])}]
+  lassign [$inst getLocation] unused y
+  $inst setLocation $x $y
+  utl::report [format "clock gate %s moved to the middle of its %d registers, x %.2f um" \
+    [$inst getName] [llength $xs] [expr {double($x) / $dbu}]]
+}
 utl::report [format "match result buffer: %d cells fenced in the south strip from %.2f to %.2f um" \
   [llength [$group getInsts]] [expr {double($fence_x0) / $dbu}] [expr {double($fence_x1) / $dbu}]]
 
