@@ -83,7 +83,7 @@ global_route -start_incremental
 if { ![info exists eco_slew_margin] } {
   set eco_slew_margin $grt_slew_margin
 }
-repair_design -slew_margin $eco_slew_margin -cap_margin $grt_cap_margin
+repair_slews ECO $eco_slew_margin $grt_cap_margin
 
 # Only new and resized cells are legalized, so the rest keep their places.
 set changed {}

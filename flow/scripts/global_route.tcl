@@ -55,7 +55,7 @@ report_worst_slack -min
 # hand the estimate's remaining error against extraction (doc/constraints.rst).
 wire_rc slew
 estimate_parasitics -global_routing
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+repair_slews "global route" $grt_slew_margin $grt_cap_margin
 
 # Long input wires run side by side under a macro's pin edge, where the
 # extracted slew came out up to 2.25 times this estimate. The nets into the

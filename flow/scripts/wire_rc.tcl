@@ -36,3 +36,22 @@ proc wire_rc { view } {
 }
 
 wire_rc timing
+
+# repair_design leaves the nets that its own fanout repair makes as they
+# come. In run S7 a drive-1 buffer that it inserted at the top's global route
+# kept eight loads of the scan enable over 930 um of guides at 1.19 ns on the
+# slew view, right after a repair that reported nothing left, and that net
+# then gave the routed top's worst extracted slew (1.058 ns). A second pass
+# repairs the nets of the first; a third runs if any pin is still over the
+# limit on the view.
+proc repair_slews { label slew_margin cap_margin } {
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    set over [sta::max_slew_violation_count]
+    utl::report "$label: repair pass $pass leaves $over pins over the slew limit\
+      on the $::wire_rc_view view"
+    if { $pass >= 2 && $over == 0 } {
+      break
+    }
+  }
+}
