@@ -117,6 +117,9 @@ set cts_cluster_size     8
 set cts_max_fanout       8
 set cts_cluster_diameter 50
 set cts_buffer_distance  100
+# A register that the tree builder hangs on a branch net gets a leaf buffer
+# of its own (flow/scripts/cts.tcl), so that every branch is a trunk.
+set cts_branch_leaf_buffer sg13g2_buf_8
 
 # The core clock enters at the junction of the L, beside its sinks, and gets
 # a buffer just inside the pin. The tree builder skips a net that one of its
@@ -146,6 +149,15 @@ set clock_pad_delay         0.12
 set clock_pad_limit         80
 set clock_trim_limit        40
 set partition_clock_latency 2.82
+# The balance estimates the registers' tree on placement, and the global
+# route puts it later than the branches. In run S7 the balance left the top's
+# registers at a mean of 3.421 ns against a target of 3.418 ns, and its global
+# route put them at 3.775 ns while the partition pins moved from 0.96-0.99 to
+# 1.03-1.11 ns: 0.28 ns more on the registers. Flat timing then read a spread
+# of 0.787 ns (limit 0.6) from the partitions' earliest registers at
+# 3.171 ns to the register bridge at 3.958 ns. The target is taken that much
+# earlier.
+set clock_register_offset   0.28
 
 # The register clock gets a trunk of the same buffers up the register
 # channel's lane.
@@ -182,7 +194,11 @@ set cts_gate_buffer      sg13g2_buf_4
 # With 0.1 and 0.05, two gcells at the partitions' pin corners stayed one
 # track over after 50 rounds, where a pin 5 um inside an edge is reached.
 set grt_layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
-set grt_setup_margin      0.0
+# The timing view takes the mean capacitance, and the nets of the match
+# buffer's mr_ready cone, packed in the south strip, extract at up to 1.5
+# times it: in run S7 that path read +0.120 ns at the end of global route and
+# -0.081 ns at sign-off. The repair keeps 0.25 ns in hand.
+set grt_setup_margin      0.25
 # Half a partition, in um, for legalizing buffers that the repairs put
 # inside a partition's outline
 set partition_legal_reach  {1000 700}

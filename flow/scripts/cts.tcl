@@ -373,6 +373,64 @@ if { [info exists partition_master] } {
   partition_clock::balance $root_net
 }
 
+# ------------------------------------------------------------------------------
+# Registers on branches
+# ------------------------------------------------------------------------------
+
+# The tree builder can hang a register straight on a branch net that also
+# drives the next level's buffers. Such a net counts as a leaf, so it gets no
+# trunk rule and runs on the signal layers. In run S7 the buffer of one such
+# branch stood in the match channel 750 um north of its loads, since the spot
+# they asked for lies under a partition, and it drove three leaf buffers and
+# one register of the match buffer at the fence's west end over about
+# 1,000 um: 0.29 ns at the register at slow and 0.21 ns at typical, against
+# sign-off's 0.15 ns. The registers of such a net get a leaf buffer of their
+# own beside them, so that the branch is a trunk and each register is a leaf
+# like its neighbours.
+if { [info exists cts_branch_leaf_buffer] } {
+  set register_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+      dict lappend register_pins [$iterm getNet] $pin
+    }
+  }
+  set branch_leaves 0
+  dict for {net pins} $register_pins {
+    set branch 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL"
+             && [[$output getNet] getSigType] == "CLOCK" } {
+          set branch 1
+        }
+      }
+    }
+    if { !$branch } {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + double($pin_x) / $dbu}]
+      set y [expr {$y + double($pin_y) / $dbu}]
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    insert_buffer -buffer_cell $cts_branch_leaf_buffer -load_pins $pins \
+      -location [list $x $y] -buffer_name clock_branch_leaf_$branch_leaves
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    utl::report [format "%d registers on branch %s get a leaf buffer at (%.0f, %.0f) um" \
+      [llength $pins] [$net getName] $x $y]
+    incr branch_leaves
+  }
+  utl::report "$branch_leaves branch nets with registers given leaf buffers"
+}
+
 estimate_parasitics -placement
 
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail

@@ -313,12 +313,14 @@ proc partition_clock::pad { net name moved } {
 
 # Branches are padded at the hub up to the slowest. The registers' tree, or
 # else every branch, is padded until the top's register mean lies one
-# partition latency after the branches, within half a pad.
+# partition latency after the branches, less the level's register offset
+# (clock_register_offset), within half a pad.
 proc partition_clock::balance { hub_net } {
   variable branches
   split_leaves
   trim_delays
   set latency [partition_latency]
+  set offset [expr {[info exists ::clock_register_offset] ? $::clock_register_offset : 0.0}]
 
   # Balanced on the default clock wire, the long branch to u_volume1 came out
   # 0.39 ns early once routed, so the clock wires are estimated from here on
@@ -334,7 +336,7 @@ proc partition_clock::balance { hub_net } {
   for { set round 0 } { $round < $::clock_pad_limit } { incr round } {
     lassign [arrivals] pins flop_mean
     set slowest [tcl::mathfunc::max {*}[dict values $pins]]
-    set target [expr {$slowest + $latency}]
+    set target [expr {$slowest + $latency - $offset}]
     utl::report [format "round %d: branches %s, registers' mean %.3f ns, target %.3f ns" \
       $round [join [lmap value [dict values $pins] {format %.3f $value}] /] $flop_mean $target]
 
