@@ -536,3 +536,40 @@ under a macro's pin edge came out up to 2.25 times the estimate. The ECO
 stage repairs on extraction, and keeps 10% at the top for the new route's
 differences.
 
+
+The top was first routed with these views in run S7. On its own global
+routes and sign-off extraction the 50 worst nets gave the ratios below (the
+slew view read by hand with the same script as ``make rc-correlation``,
+which reports the timing view).
+
+========================  ====================================
+Estimate on S7's top      Ratio of extracted to estimated slew
+========================  ====================================
+timing view               1.325 mean, 1.737 worst
+slew view                 1.094 mean, 1.365 worst
+========================  ====================================
+
+The mean is 9% off, not within the 5% aimed at, and the worst ratio would
+ask for m = 1 - 0.9 / 1.365 = 34%. The margin was left at 26% for the next
+release run: on S7 every net but one came out at or below 0.854 ns, since
+the nets of high ratio are short ones of low estimate, and the one above,
+0.996 times its estimate, had been left by the repair itself (section 5.6).
+A net that the repair leaves at its target of 0.74 ns with a ratio of 1.365
+would extract at 1.01 ns, so this margin is not proven to hold every pin to
+0.9 ns.
+
+5.6 Repair passes and the setup margin at the top
+--------------------------------------------------
+
+``repair_design`` leaves the nets that its own fanout repair makes as they
+come. Every slew repair of the global route and of the ECO is therefore run
+twice, and a third time when a pin stays over the limit on the slew view
+(``repair_slews`` in ``flow/scripts/wire_rc.tcl``). In S7 one such net, a
+drive-1 buffer's branch of the scan enable, stood at 1.21 ns on the slew
+view after the repair and extracted at 1.058 ns.
+
+The timing repair uses the timing view, whose mean capacitance is below
+that of the packed nets in the south strip, where the ``mr_ready`` cone of
+the match buffer runs. In S7 the path from ``mr_ready`` read +0.120 ns on the
+global route and -0.081 ns at sign-off, a loss of 0.20 ns, so the top's
+global route repairs setup with 0.25 ns in hand (``grt_setup_margin``).

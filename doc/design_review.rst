@@ -183,9 +183,8 @@ freeze and changed the RTL (specification section 9).
 
 Release 1.0 (run S5) left the top open on slew, and its hand-off views had
 defects. The findings below changed the implementation, not the
-specification. Each names the run that covers it. The release run of the
-fixes, S6, stopped in the top's detailed route before sign-off, so a finding
-that needs the routed top is still open.
+specification. Each names the run that covers it; S10 is the release run of
+1.1 (``runs/s10_release.rst``), and S9 its twin with the same stages.
 
 .. list-table::
    :header-rows: 1
@@ -208,9 +207,10 @@ that needs the routed top is still open.
        resistance and capacitance fitted to sign-off's extraction, in a
        timing view and a slew view, with the slew margin derived from the
        measured error (``doc/constraints.rst``, section 5.5).
-     - runs/w1_wire_rc.rst: S5's routes (1.03 times on the slew view) and
-       run V6 (1.04 times, worst pin 0.846 ns); the top's routed
-       correlation is open
+     - runs/w1_wire_rc.rst: S5's routes (1.03 times on the slew view), run
+       V6 (1.04 times, worst pin 0.846 ns) and S7's top (1.094 times, worst
+       ratio 1.365, not the 5% aimed at); S10's top has every pin at or
+       below 0.897 ns
    * - I2
      - Every partition output was closed to 30 fF, but at the top the
        worst copies drove up to 216 fF of wire (``u_volume1``'s readies and
@@ -219,7 +219,8 @@ that needs the routed top is still open.
      - Each output closed to the worst copy's extracted load of S5, 100 to
        230 fF (``doc/constraints.rst``, section 3.3).
      - run V6, ``SIGNOFF PASS`` with the loads (runs/w2_partition_loads.rst);
-       S6 built the same partition
+       S10's partition passes with them, and its top reads no partition
+       output over the slew limit
    * - I3
      - A drive-1 bridge register drove a scan link and two buffers 550 um
        away (194 fF). No repair buffered it, since the estimate saw 88 fF,
@@ -230,7 +231,8 @@ that needs the routed top is still open.
        their loads congested the middle channel and was set aside.
      - the check on S5's final databases (top fails at 690 um, partition
        passes at 443 um) and its 1 um bad case (runs/w3_bridge_links.rst);
-       the bridge's slew at the top is open
+       S10: longest link 385 um at the top, 343 um in the partition, and no
+       bridge pin over the slew limit
    * - I4
      - The ECO repair took 13 violations to 9, but its buffers, placed on
        Steiner points inside the partitions, were legalized up to 334 um
@@ -240,7 +242,9 @@ that needs the routed top is still open.
        and may move 50 um across and 20 um up or down to a site; the strips
        and channels were 4 to 25% used in S5.
      - run E6 on S5's routed top, accepted with 4 pins left at 1.106 ns
-       (runs/w4_eco_placement.rst)
+       (runs/w4_eco_placement.rst); in S7 the ECO found a worse slew after
+       its full reroute and was set aside, and in S8 to S10 it had nothing
+       to repair
    * - I5
      - The top's route passed its antenna check only in its fifth round, on
        600 um Metal2 runs into ``sg13g2_buf_4`` channel repeaters (ratio 350
@@ -248,22 +252,26 @@ that needs the routed top is still open.
        below Metal3.
      - medium
      - ``sg13g2_buf_8`` repeaters, whose gate holds such a run at 165.
-     - open: S6 stopped before the antenna check
-       (runs/w5_repeater_antennas.rst)
+     - S7 (three rounds) and S10 (two rounds at the top, one in the
+       partition), runs/w5_repeater_antennas.rst; the first check's
+       violations at the top lie on partition edge nets, not on repeater
+       runs
    * - I6
      - In the top's GDS every standard cell inside the partition cell, and
        36 SRAM leaf cells shared by both macros, held every shape twice.
      - low
      - Each block merged from its own GDS with every cell kept once, and a
        GDS check that fails on a doubled or twice defined cell.
-     - ``make handoff`` on S5's build, with its bad cases, and S6's
-       partition GDS (36 shared cells kept once)
+     - ``make handoff`` on S5's build and after S10, with its bad cases
+       (354 cells at the top, each defined once and none doubled)
    * - I7
      - The hand-off netlists were not simulated.
      - low
      - ``make handoff`` compares them with the netlists that sign-off's
        gate-level simulation ran, and fails on one changed cell.
-     - ``make handoff`` on S5's build, with its bad cases
+     - ``make handoff`` on S5's build and after S10 (both levels the same
+       file as sign-off's, 12 of 12 gate-level runs passed), with its bad
+       cases
    * - I8
      - The reset check's bad cases printed bare ``reset_xcheck FAIL`` lines,
        so a passing log read as a failed check.
@@ -284,5 +292,45 @@ that needs the routed top is still open.
        buffer's members are spread over a 600 um fence, which took the strip
        to 28% and the detailed route to 261 markers at its fourth iteration
        (S6 1,023, S5 121).
-     - open: runs S6, D6, X8 and X9 (runs/s6_release.rst); no release run
-       of the spread fence yet
+     - runs S6, D6, X8 and X9 (runs/s6_release.rst); S7 to S10 routed the
+       top to no markers (12 iterations in S10); the spread moved the
+       buffer's clock gate 270 um from its tree's root, which 045a4af
+       corrected (runs/s7_release.rst)
+   * - I10
+     - At the top's global route ``repair_design`` buffered a fanout of the
+       scan enable with a drive-1 cell and left the new net at 1.21 ns on
+       the slew view, though it reported nothing left; that net gave all
+       nine slew violations of S7's routed top (1.058 ns).
+     - high
+     - Every slew repair of the global route and the ECO runs twice, and a
+       third time if a pin is still over the limit (``repair_slews``).
+     - run Q7 replayed the global route (18 pins to none on the slew
+       view); S8 and S10 routed the top with no pin over the limit (0.892
+       and 0.897 ns), runs/s7_release.rst
+   * - I11
+     - The tree builder hung a match buffer register straight on a branch
+       net whose buffer stood 750 um away in the match channel; the net
+       counted as a leaf, ran on the signal layers, and gave 0.21 ns of
+       clock slew at typical against sign-off's 0.15 ns (S7).
+     - medium
+     - A register on a branch net gets a leaf buffer of its own beside it,
+       so every branch is a trunk (``cts_branch_leaf_buffer``).
+     - run Q8 (0.243 to 0.038 ns at that pin on the global route); S10's
+       sign-off passes its clock slew check at every corner
+   * - I12
+     - The balance of the top's registers against the partition pins saw
+       the registers' tree 0.28 ns earlier than the global route did, and
+       flat timing read a core clock spread of 0.787 ns against 0.6 ns (S7).
+     - medium
+     - The balance targets the top's registers 0.28 ns earlier
+       (``clock_register_offset``).
+     - run Q8 (top registers' mean 3.775 to 3.496 ns); S10's flat timing
+       reads a spread of 0.476 ns
+   * - I13
+     - The path from ``mr_ready`` through the match buffer's packed cone read
+       +0.120 ns on the global route and -0.081 ns at sign-off (S7), since the
+       timing view's mean capacitance is below that of packed nets.
+     - medium
+     - The top's global route repairs setup with 0.25 ns in hand.
+     - run Q8 (+0.281 ns on the global route); S10's sign-off reads
+       +0.161 ns at the top and flat timing +0.163 ns

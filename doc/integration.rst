@@ -15,13 +15,13 @@ of section 5. The ports and registers are specified in the interface
 document and the processing in the specification. Figures in these notes
 come from the release run named beside each table.
 
-These notes describe release 1.0 (commit 2c04d94, run S5). The commits after
-it close the partition's outputs to the top's loads (constraints, section
-3.3), take the flow's wire RC from sign-off's extraction (section 5.5
-there), change the top's channel repeaters and placement, assemble each GDS
-with every cell once and compare the hand-off netlists with sign-off's. Their
-release run, S6, stopped in the top's detailed route before any sign-off
-check (``runs/s6_release.rst``), so no figure below comes from them.
+These notes describe release 1.1 (commit 5ce8822, run S10). Against release
+1.0 (2c04d94, run S5) it closes the partition's outputs to the top's loads
+(constraints, section 3.3), takes the flow's wire RC from sign-off's
+extraction (section 5.5 there), changes the top's channel repeaters,
+placement and clock tree, assembles each GDS with every cell once and
+compares the hand-off netlists with sign-off's. The ports, pins and
+constraints are those of release 1.0.
 
 2 Outlines and pins
 ===================
@@ -37,7 +37,8 @@ given in section 6.2 of the specification.
 
 The signal pins of the top are listed below by edge and layer, as
 ``scripts/integration/pin_map.tcl`` reads them from the final database of
-run S5. Positions are pin centres along the edge.
+run S10, which places every pin where S5 did. Positions are pin centres
+along the edge.
 
 ====================  ===========================  =========  =====  ========================
 Port group            Edge                         Layer      Bits   Position (um)
@@ -69,7 +70,7 @@ first.
 
 The partition is a rectangle of 1,804.80 um by 1,126.44 um (2.0330 mm2,
 aspect 1.6022). Its 85 signal pins form one cluster on Metal2 at the east end
-of its north edge, as listed below from the final database of run S5. The
+of its north edge, as listed below from the final database of run S10. The
 top places it in R0 (``u_volume0``, ``u_volume2``) and MY (``u_volume3``,
 ``u_volume1``).
 
@@ -115,8 +116,8 @@ Level               Grid                                   Supply pins
 The top joins each partition's TopMetal1 straps from its own TopMetal2
 straps. The requirement of 2% static IR drop per rail is shared between the
 levels, because their drops add: 1% for the partition from its TopMetal1
-pins and 1% for the top from its TopMetal2 pins. Run S5 gave 0.038% in the
-partition and 0.481% at the top, so a partition cell sees at most 0.52% of
+pins and 1% for the top from its TopMetal2 pins. Run S10 gave 0.028% in the
+partition and 0.226% at the top, so a partition cell sees at most 0.26% of
 the supply below nominal, against 2%. The top's drop peaks at the junction
 of the L, the point furthest from its feeds. Integration must hold its own
 drop at the top's TopMetal2 pins within what is left of its chip budget.
@@ -149,19 +150,19 @@ the partition's timing model and are estimates; the flat figures do not.
 ==========================================  =========  =========  =========  ==========
 Figure                                      slow       typical    fast       Run
 ==========================================  =========  =========  =========  ==========
-partition ``clk`` mean insertion            2.465 ns   1.450 ns   0.982 ns   S5
-partition ``clk`` skew                      0.268 ns                         S5
-top ``clk`` mean insertion (estimate)       3.639 ns   2.140 ns   1.447 ns   S5
-top ``reg_clk`` mean insertion              1.428 ns   0.850 ns   0.580 ns   S5
-``clk`` latest arrival, both levels         4.128 ns   2.421 ns   1.633 ns   S5 flat
-``clk`` spread, both levels                 0.543 ns   0.300 ns   0.201 ns   S5 flat
-``reg_clk`` spread                          0.141 ns   0.084 ns   0.048 ns   S5 flat
-worst clock transition, both levels         0.351 ns   0.199 ns   0.149 ns   S5 flat
+partition ``clk`` mean insertion            2.325 ns   1.371 ns   0.929 ns   S10
+partition ``clk`` skew                      0.203 ns                         S10
+top ``clk`` mean insertion (estimate)       3.305 ns   1.935 ns   1.305 ns   S10
+top ``reg_clk`` mean insertion              1.390 ns   0.826 ns   0.564 ns   S10
+``clk`` latest arrival, both levels         3.873 ns   2.258 ns   1.512 ns   S10 flat
+``clk`` spread, both levels                 0.476 ns   0.266 ns   0.169 ns   S10 flat
+``reg_clk`` spread                          0.080 ns   0.050 ns   0.027 ns   S10 flat
+worst clock transition, both levels         0.280 ns   0.196 ns   0.154 ns   S10 flat
 ==========================================  =========  =========  =========  ==========
 
 The limits are 0.6 ns of spread and 5.1 ns of insertion delay over both
 levels, and 0.5 ns of transition at every clock-tree pin, and every figure
-meets them. The SRAM clock pins are clocked 0.5 to 0.9 ns ahead of the mean
+meets them. The SRAM clock pins are clocked 0.5 to 0.8 ns ahead of the mean
 of the flip-flops at the slow corner, which gives their read paths that
 time.
 
@@ -215,7 +216,7 @@ each reset alone is given in section 2 of the interface document.
 ======
 
 The design has 20 mux-D scan chains, 16 in the partitions (four each) and
-four in the top. The table below gives them as stitched in run S5.
+four in the top. The table below gives them as stitched in run S10.
 
 ===============  ==================  =================  ===========  ================
 Chains           Ports               Flip-flops each    Clock        Where
@@ -233,7 +234,7 @@ and passes each reset synchronizer's raw input, so shifted data never resets
 a level. In operation both are 0. The longest chain takes 1,157 shift cycles.
 No chain mixes ``clk`` and ``reg_clk``, and none ends on a synchronizer's
 first stage. The scan shift simulation of every chain through both final
-netlists passed in run S5.
+netlists passed in run S10.
 
 8 Hand-off views
 ================
@@ -354,41 +355,53 @@ source.
 The reports are timed in OpenSTA inside OpenROAD on the final routed
 databases with the hand-off SPEF. The top's figures rest on the partition's
 Liberty models and are estimates. The figures below come from the final
-databases of run S5, and each setup figure and each fast-corner hold figure
+databases of run S10, and each setup figure and each fast-corner hold figure
 equals the one that sign-off gave for the same mode and corner. The total negative slack
 is 0 in every report. Slack is in ns.
 
 ================  =====  ===================  ===========  ==========
 Level             Mode   Corner               Setup WNS    Hold WNS
 ================  =====  ===================  ===========  ==========
-volume_matcher    func   slow_1p08V_125C_eol  0.322        0.144
-volume_matcher    func   fast_1p32V_m40C      0.895        0.028
-volume_matcher    shift  slow_1p08V_125C_eol  33.412       0.144
-volume_matcher    shift  fast_1p32V_m40C      34.050       0.028
-nishio_fm         func   slow_1p08V_125C_eol  0.309 (est)  0.268 (est)
-nishio_fm         func   fast_1p32V_m40C      2.446 (est)  0.063 (est)
-nishio_fm         shift  slow_1p08V_125C_eol  1.783 (est)  0.268 (est)
-nishio_fm         shift  fast_1p32V_m40C      6.360 (est)  0.063 (est)
+volume_matcher    func   slow_1p08V_125C_eol  0.265        0.243
+volume_matcher    func   fast_1p32V_m40C      0.845        0.083
+volume_matcher    shift  slow_1p08V_125C_eol  33.287       0.243
+volume_matcher    shift  fast_1p32V_m40C      34.000       0.083
+nishio_fm         func   slow_1p08V_125C_eol  0.161 (est)  0.337 (est)
+nishio_fm         func   fast_1p32V_m40C      2.529 (est)  0.094 (est)
+nishio_fm         shift  slow_1p08V_125C_eol  2.154 (est)  0.337 (est)
+nishio_fm         shift  fast_1p32V_m40C      6.377 (est)  0.094 (est)
 ================  =====  ===================  ===========  ==========
 
 8.6 Checks and open items
 -------------------------
 
 The GDS check reads each level's GDS with KLayout. It requires a single top
-cell, no cell without a layout, and geometry in every block and SRAM, each
-placed exactly as often as the level's DEF and the partition's DEF give.
-The check must fail on the cases in ``tests/cases/handoff/`` (an empty
-macro, an unplaced macro, a missing block and a second top cell), which
-``make handoff`` runs first. The top's GDS gave the placements below.
+cell, no cell without a layout, every cell defined once and none with its
+shapes twice, and geometry in every block and SRAM, each placed exactly as
+often as the level's DEF and the partition's DEF give, with each block
+holding the cells and shapes of its own GDS. The check must fail on the
+cases that ``make handoff`` generates under ``build/handoff/cases/`` from
+``tests/cases/handoff/`` (an empty macro, an unplaced macro, a missing
+block, a second top cell, a doubled macro, a macro defined twice and a
+changed block), which it runs first. The top's GDS gave the placements
+below in run S10; each GDS is streamed with its blocks empty and merged
+with each block's own GDS, every cell kept once.
 
 ===================================  ======  ===========
 Cell                                 Placed  Shapes
 ===================================  ======  ===========
-``nishio_fm``                        1       451,793
-``volume_matcher``                   4       284,403
-``RM_IHPSG13_1P_512x64_c2_bm_bist``  8       7,720
-``RM_IHPSG13_2P_512x32_c2_bm_bist``  8       9,420
+``nishio_fm``                        1       444,603
+``volume_matcher``                   4       277,949
+``RM_IHPSG13_1P_512x64_c2_bm_bist``  8       6,019
+``RM_IHPSG13_2P_512x32_c2_bm_bist``  8       7,719
 ===================================  ======  ===========
+
+The hand-off netlists are compared with the netlists on which sign-off's
+gate-level simulation ran (``build/signoff/<level>/layout/final.v``) and
+must be the same file, byte for byte, with that simulation passed; the
+comparison must fail on a netlist with one changed cell, which ``make
+handoff`` makes and runs first. In S10 both levels' netlists were the same
+(12 of 12 gate-level runs passed at each level).
 
 The results of the other checks are listed below.
 
@@ -396,32 +409,23 @@ The results of the other checks are listed below.
 Check                          Result
 =============================  ====================================================
 grade check                    PASS, 196,712 values compared, 0 failures
-clock trunk audit, partition   PASS, 762 trunk nets, 4,276 segments on Metal4/Metal5
-clock trunk audit, top         PASS, 310 trunk nets, 2,319 segments on Metal4/Metal5
+clock trunk audit, partition   PASS, 699 trunk nets, 4,069 segments on Metal4/Metal5
+clock trunk audit, top         PASS, 296 trunk nets, 2,401 segments on Metal4/Metal5
 =============================  ====================================================
 
 The hand-off keeps each level's audit report and lists its result, and it
 stops when a report is missing or the audit gave no result. A failed audit
 is listed in the manifest and does not stop the target.
 
-Note that the standard cells and vias inside the top's partition cell carry
-every shape twice (``sg13g2_inv_1`` holds 8 shapes on Metal1 against 4 in
-the partition's GDS), because the stream-out merges the kit's cell layouts
-with the copies in the partition's GDS. The shapes coincide, so the drawn
-layout is the same.
-
-The netlists were not simulated, the LEF abstracts were read once for size
-and pins, and the top's SPEF was checked only through the slack of its
-reports. The hand-off SDC was read back at the slow corner alone. At the
-fast corner its reference pins are those chosen at the slow corner.
+The LEF abstracts were read once for size and pins, and the top's SPEF was
+checked only through the slack of its reports. The hand-off SDC was read
+back at the slow corner alone. At the fast corner its reference pins are
+those chosen at the slow corner.
 
 9 Open items
 ============
 
-The design is not signed off. Release 1.0 (run S5) leaves one miss, the
-top's slew at the slow corner: 13 pins up to 1.298 ns against 1.0 ns, on a
-register bridge flip-flop placed 550 um from its loads, on partition result
-outputs and on register bridge scan links. The typical and fast corners
-pass. Its figure, cause and attempts stand in ``signoff/pending`` and the
-README. Every other check of the sign-off command and of the project's own
-scripts passes in S5.
+The design is signed off: in release 1.1 (run S10) both levels give
+``SIGNOFF PASS``, and every check of the project's own passes. Release 1.0 (run S5) had left the top's slew at the slow
+corner open, 13 pins up to 1.298 ns; in release 1.1 the worst pin is at
+0.897 ns. The weaknesses that remain are listed in the README.

@@ -125,7 +125,7 @@ never overflows.
 --------------
 
 S is stored as a 24-bit code that orders exactly as S under an unsigned
-compare. With m = |S|, let b be the position of m's leading one:
+compare. With m = ``|S|``, let b be the position of m's leading one:
 
     if m < 2^18:  E = 0,      M = m
     else:         E = b - 17, M = the 18 bits of m below its leading one
@@ -160,14 +160,14 @@ The partition's ports and buses are given in the interface document
 Every SRAM output is captured in flip-flops at the macro's pins before any
 logic.
 
-=====================  ==============================  ============================================
-Memory                 Macro                           Contents
-=====================  ==============================  ============================================
+=====================  ===============================  ============================================
+Memory                 Macro                            Contents
+=====================  ===============================  ============================================
 point store            RM_IHPSG13_2P_512x32_c2_bm_bist  two event buffers at 0x000 and 0x100
-visibility table       2 x RM_IHPSG13_1P_512x64_c2_    one 128-bit row per voxel, west macro
-                       bm_bist                         photodetectors 0 to 7
+visibility table       2 x RM_IHPSG13_1P_512x64_c2\_    one 128-bit row per voxel, west macro
+                       bm_bist                          photodetectors 0 to 7
 flash and score store  RM_IHPSG13_2P_512x32_c2_bm_bist  two flash buffers and two score matrices
-=====================  ==============================  ============================================
+=====================  ===============================  ============================================
 
 A stored point word keeps bits 28:0 of the point word and adds two flags. Bit
 31 is 1 when the point is the last of its cluster, and bit 30 is the bit-31
@@ -250,16 +250,16 @@ A pair's score is written at most 25 cycles after its last point is read. The
 budget below counts from that read to the write of the later of the two score
 words.
 
-=====================================================  =======  =======  =======
-Step                                                   2 lanes  4 lanes  8 lanes
-=====================================================  =======  =======  =======
-point read, capture, drift shift and voxel address     3        3        3
-table read, capture at the pins, fan-out register      3        3        3
-log sum, antilog, accumulate                           3        3        3
-likelihood (N photodetectors a lane, 5-stage pipeline) 12       8        6
-lane sum, code, write                                  3        3        3
-total, against 25                                      24       20       18
-=====================================================  =======  =======  =======
+======================================================  =======  =======  =======
+Step                                                    2 lanes  4 lanes  8 lanes
+======================================================  =======  =======  =======
+point read, capture, drift shift and voxel address      3        3        3
+table read, capture at the pins, fan-out register       3        3        3
+log sum, antilog, accumulate                            3        3        3
+likelihood (N photodetectors a lane, 5-stage pipeline)  12       8        6
+lane sum, code, write                                   3        3        3
+total, against 25                                       24       20       18
+======================================================  =======  =======  =======
 
 5 Throughput
 ============

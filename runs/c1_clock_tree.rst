@@ -9,14 +9,14 @@ The partition's clock tree was built four times before run C1. The table
 gives each attempt at the aged slow corner with placement parasitics, from
 ``build/volume_matcher/reports/4_1_cts.rpt``.
 
-=======  ==========================================  ===============  ==========  ========  ==========
-Attempt  Change                                      Setup WNS / TNS  Hold (fast) Spread    Clock slew
-=======  ==========================================  ===============  ==========  ========  ==========
-1        stock tree from the pin cluster             +0.04 / 0        about 0     0.42 ns   0.89 ns
-2        repair of every clock wire                  -0.244 / -4.19   -0.011      0.89 ns   0.160 ns
-3        buffer at the pin, repeaters on the root    -0.120 / -0.371  +0.017      0.68 ns   0.186 ns
-C1       SRAM delay chains removed                   +0.064 / 0       +0.017      0.689 ns  0.186 ns
-=======  ==========================================  ===============  ==========  ========  ==========
+=======  ==========================================  ===============  ===========  ========  ==========
+Attempt  Change                                      Setup WNS / TNS  Hold (fast)  Spread    Clock slew
+=======  ==========================================  ===============  ===========  ========  ==========
+1        stock tree from the pin cluster             +0.04 / 0        about 0      0.42 ns   0.89 ns
+2        repair of every clock wire                  -0.244 / -4.19   -0.011       0.89 ns   0.160 ns
+3        buffer at the pin, repeaters on the root    -0.120 / -0.371  +0.017       0.68 ns   0.186 ns
+C1       SRAM delay chains removed                   +0.064 / 0       +0.017       0.689 ns  0.186 ns
+=======  ==========================================  ===============  ===========  ========  ==========
 
 In attempt 1 the root buffer stood at the middle of the core, 1,210 um from
 the ``clk`` pin, and the port drove that wire alone (0.89 ns at

@@ -1,6 +1,6 @@
-===========================================
+============================================
 C3 and C4: the top's clock to the partitions
-===========================================
+============================================
 
 1 Runs
 ======

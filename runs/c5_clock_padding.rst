@@ -52,18 +52,18 @@ of each other at the tree stage.
 The figures below are from ``build/volume_matcher/reports/5_1_grt.rpt``
 (global-route parasitics, flip-flop latency, midway between early and late).
 
-==============================  ==========  ==========  ==========  ==========  ==========
-Figure (global route)           S1          C5          C6          C7          C8
-==============================  ==========  ==========  ==========  ==========  ==========
-slow: latency                   2.585-3.128 2.716-3.017 2.538-2.877 2.665-2.854 2.403-2.588
-slow: spread / mean             0.543/2.812 0.301/2.875 0.339/2.793 0.189/2.746 0.185/2.480
-fast: latency                   1.037-1.253 1.088-1.225 1.030-1.159 1.067-1.156 0.963-1.045
-fast: spread                    0.216       0.136       0.129       0.089       0.082
-setup WNS, slow                 +0.111      +0.223      +0.217      +0.265      +0.218
-hold WNS, fast / slow           +0.095/+151 +0.092/+202 +0.100/+063 +0.099/+233 +0.084/+300
-pads / trunk nets               (127)/597   314/784     297/767     364/802     437/757
-cells                           36,011      36,017      35,629      35,496      35,406
-==============================  ==========  ==========  ==========  ==========  ==========
+==============================  ===========  ===========  ===========  ===========  ===========
+Figure (global route)           S1           C5           C6           C7           C8
+==============================  ===========  ===========  ===========  ===========  ===========
+slow: latency                   2.585-3.128  2.716-3.017  2.538-2.877  2.665-2.854  2.403-2.588
+slow: spread / mean             0.543/2.812  0.301/2.875  0.339/2.793  0.189/2.746  0.185/2.480
+fast: latency                   1.037-1.253  1.088-1.225  1.030-1.159  1.067-1.156  0.963-1.045
+fast: spread                    0.216        0.136        0.129        0.089        0.082
+setup WNS, slow                 +0.111       +0.223       +0.217       +0.265       +0.218
+hold WNS, fast / slow           +0.095/+151  +0.092/+202  +0.100/+063  +0.099/+233  +0.084/+300
+pads / trunk nets               (127)/597    314/784      297/767      364/802      437/757
+cells                           36,011       36,017       35,629       35,496       35,406
+==============================  ===========  ===========  ===========  ===========  ===========
 
 Hold at the slow corner is in ps. For S1 the pad count is the tree
 builder's delay buffers.

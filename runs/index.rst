@@ -414,12 +414,118 @@ cell area without macros.
      - ``s6_release.rst``
    * - X9
      - nishio_fm
-     - detailed route to its 4th iteration, match buffer spread over a 600 um
-       fence (9e794a2)
+     - detailed route, match buffer spread over a 600 um fence (9e794a2):
+       130 markers at its 4th iteration, then routed to the end at
+       ``NUM_CORES=6`` (no markers, three antenna rounds)
      - +0.035 (global route)
      - 0
      - +0.100 (fast, global route)
      - 0
-     - 130 markers
+     - 0 markers
      - not read
-     - ``s6_release.rst``
+     - ``s6_release.rst``, ``s7_release.rst``
+   * - S7
+     - volume_matcher
+     - GDS, sign-off (PASS); same stages as V6
+     - +0.265
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 564,879
+     - ``s7_release.rst``
+   * - S7
+     - nishio_fm
+     - GDS, sign-off (FAIL on slack and clocks, OPEN on electrical), flat
+       timing (FAIL on the clock spread); ECO set aside
+     - -0.081
+     - -0.081
+     - +0.089 (fast)
+     - 0
+     - 0
+     - 269,985
+     - ``s7_release.rst``
+   * - Q7
+     - nishio_fm
+     - global route of 71d88f5 (two repair passes) on S7's clock tree
+       database, ``NUM_CORES=8``
+     - -0.01 (global route)
+     - not read
+     - +0.09 (fast, global route)
+     - 0
+     - not run
+     - not read
+     - ``s7_release.rst``
+   * - Q8
+     - nishio_fm
+     - clock tree and global route of 7a39ec1 on S7's placement,
+       ``NUM_CORES=6``
+     - +0.281 (global route)
+     - 0
+     - +0.096 (fast, global route)
+     - 0
+     - not run
+     - not read
+     - ``s7_release.rst``
+   * - S8
+     - volume_matcher
+     - GDS, sign-off (PASS); same stages as V6
+     - +0.265
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 564,879
+     - ``s7_release.rst``
+   * - S8
+     - nishio_fm
+     - GDS, sign-off (FAIL on slack, clocks and the stale pending row; no
+       pin over the slew limit), flat timing (FAIL on the clock spread)
+     - -0.100
+     - -0.100
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 270,077
+     - ``s7_release.rst``
+   * - S9
+     - volume_matcher
+     - GDS, sign-off (PASS)
+     - +0.265
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 564,879
+     - ``s10_release.rst``
+   * - S9
+     - nishio_fm
+     - GDS, sign-off (FAIL only on the stale pending row), flat timing
+       (PASS), every own check passes
+     - +0.161
+     - 0
+     - +0.094 (fast)
+     - 0
+     - 0
+     - 269,939
+     - ``s10_release.rst``
+   * - S10
+     - volume_matcher
+     - GDS, sign-off (PASS), release 1.1
+     - +0.265
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 564,879
+     - ``s10_release.rst``
+   * - S10
+     - nishio_fm
+     - GDS, sign-off (PASS), flat timing (PASS), release 1.1
+     - +0.161
+     - 0
+     - +0.094 (fast)
+     - 0
+     - 0
+     - 269,939
+     - ``s10_release.rst``

@@ -85,5 +85,7 @@ spans the wider fence, is closer to the 0.5 ns limit than S6's.
 =========
 
 S6 gives no sign-off verdict, flat timing, scan shift, trunk audit, IR drop,
-correlation of the top or hand-off, and release 1.0 (2c04d94, run S5) stays
-the last complete build. A release run of 9e794a2 or later is the next step.
+correlation of the top or hand-off. X9 was later routed to the end (no
+markers after 19 iterations and three antenna rounds), and the release runs
+of the spread fence, S7 to S10, routed the top to no markers
+(``runs/s7_release.rst``, ``runs/s10_release.rst``).

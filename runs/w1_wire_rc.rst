@@ -142,10 +142,44 @@ timing view         1.489       1.550       1.981
 
 The worst ratio of the slew view on V6 (1.275) is above S5's 1.22. A net
 left at the repair's target of 0.74 ns with that ratio would extract at
-0.94 ns, so the next fit should take its margin from V6's figure. The top has no routed result with
-these views: its release run S6 stopped in the detailed route
-(``runs/s6_release.rst``), so the correlation of the top after the change is
-not measured.
+0.94 ns, so the next fit should take its margin from V6's figure.
+
+The top was first routed with these views in run S7 (045a4af,
+``runs/s7_release.rst``). On its own global routes and sign-off extraction
+its 50 worst nets give the ratios below, beside S5's routes under the
+platform's values. The timing view is the one that ``make rc-correlation``
+reports; the slew view was read by hand with the same script.
+
+==================  ==================  ==================
+Top's 50 worst      S5, platform        S7, kit views
+==================  ==================  ==================
+platform values     1.60 mean, 3.13     not read
+timing view         1.36 mean, 1.79     1.325 mean, 1.737
+slew view           1.03 mean, 1.21     1.094 mean, 1.365
+==================  ==================  ==================
+
+The first ten nets of S7, with their slew-view estimate:
+
+.. code-block:: text
+
+   net                                               estimate extracted  ratio
+   net9548                                              1.211     1.058  0.874
+   net2140                                              0.709     0.854  1.205
+   net2156                                              0.677     0.843  1.245
+   dist_data[53]                                        0.711     0.829  1.165
+   net8658                                              0.636     0.817  1.284
+   net8047                                              0.668     0.816  1.221
+   net8746                                              0.727     0.815  1.121
+   net8050                                              0.648     0.809  1.247
+   net9195                                              0.590     0.794  1.347
+   net2153                                              0.645     0.792  1.227
+
+The slew view stays 9% under extraction on the top's own routes, not the 5%
+aimed at, and its worst ratio (1.365) is above the 1.21 that the 26% margin
+rests on. Every net of S7 but ``net9548`` extracted at or below 0.854 ns.
+``net9548`` was estimated right (1.211 ns) and left over the limit by the
+repair itself, which the flow now runs in two passes (71d88f5,
+``doc/constraints.rst``, section 5.6).
 
 5 Not checked
 =============

@@ -84,6 +84,31 @@ chains stand together.
 =============
 
 Release run S6 stopped in the top's detailed route before the first
-antenna check (``runs/s6_release.rst``), so whether the buf_8 repeaters
-route clean within two antenna rounds at the top is not shown. The
-partition needed one round in S6, as in S5.
+antenna check (``runs/s6_release.rst``). The partition needed one round in
+S6, as in S5.
+
+5 Routed top
+============
+
+Run S7 (045a4af, ``runs/s7_release.rst``) routed the top with the buf_8
+repeaters. Its route passed the antenna check after three rounds of repair,
+against five in S5 (its route log), and its partition after one:
+
+==================================  ==============  ==============
+Antenna check after each route      S5 top          S7 top
+==================================  ==============  ==============
+first route                         38 nets         49 nets
+after round 1                       5               6
+after round 2                       1               1
+after round 3                       1               0
+after round 4                       1               not needed
+after round 5                       0               not needed
+==================================  ==============  ==============
+
+The aim of both levels clean within two rounds is met by the partition and
+not by the top. The 49 nets of S7's first check are not the repeater runs:
+they are the distribution bus into the partitions (``dist_data``,
+``dist_kind``), the forward bus of the register bridge, partition result
+outputs, the core reset's first stage and about 20 buffered nets of the
+channels, each over the ratio of 200 on Metal2 or Metal3 at a gate beside a
+partition edge. Their cause was not worked on further.
