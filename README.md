@@ -126,9 +126,9 @@ nothing, macro legality, unconnected supplies); runs the floorplan check
 `signoff run --early` on the placed partition and on the synthesized top;
 and shifts a pattern through every chain of the placed partition (which must
 also fail on the broken chains that `tests/cases/scan_shift/` makes). The
-reset check prints its bad cases as expected failures. It took 8 min 49 s on
-a clean clone of 979330e, and 11 min 28 s on a clean clone of release 1.1's
-records while a release run shared the machine.
+reset check prints its bad cases as expected failures. It took 9 min 6 s on
+a clean clone of 1730249 (release 1.1's records), through `.ci/run` with an
+empty HOME.
 
 ## Release run and hand-off
 
