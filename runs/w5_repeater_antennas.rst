@@ -105,8 +105,11 @@ after round 4                       1               not needed
 after round 5                       0               not needed
 ==================================  ==============  ==============
 
-The aim of both levels clean within two rounds is met by the partition and
-not by the top. The 49 nets of S7's first check are not the repeater runs:
+In S7 the aim of both levels clean within two rounds was met by the
+partition and not by the top. The release run of 1.1, S10, routed the top
+clean after two rounds (48 and 4 nets) and the partition after one (8 nets)
+(``runs/s10_release.rst``), so the aim is met there, with no round to
+spare at the top. The 49 nets of S7's first check are not the repeater runs:
 they are the distribution bus into the partitions (``dist_data``,
 ``dist_kind``), the forward bus of the register bridge, partition result
 outputs, the core reset's first stage and about 20 buffered nets of the

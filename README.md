@@ -189,9 +189,10 @@ Section 8 of `doc/integration.rst` lists each view and how it was checked. It to
   would extract at 1.01 ns. Every pin of S10 stays at or below 0.897 ns, so
   the aim of 0.9 ns holds with 3 ps to spare, not by proof
   (`doc/constraints.rst`, section 5.5).
-- The top's route needs two antenna rounds (48 and 4 nets in S10), and the
-  first check's violations lie on nets into and out of the partitions, not
-  on the repeater runs that the `sg13g2_buf_8` repeaters fixed.
+- The top's route needs two antenna rounds (48 and 4 nets in S10), within
+  the two aimed at but with none to spare, and the first check's violations
+  lie on nets into and out of the partitions, not on the repeater runs that
+  the `sg13g2_buf_8` repeaters fixed.
 - The top's global route converges only with no layer adjustment (0.05 and
   0.1 left two gcells at a partition corner one track over).
 - The balance of the top's registers against the partitions carries an
