@@ -197,11 +197,11 @@ it.
 =====================  ===============  ====  =====================================
 Address                Name             Type  Contents
 =====================  ===============  ====  =====================================
-0x0000                 ID               RO    0x4E464D01
+0x0000                 ID               RO    0x4E464D02 (revision 2, section 8)
 0x0001                 DRIFT_SCALE      RW    15:0 drift scale, unsigned (reset 0)
 0x0002                 DRIFT_BASE       RW    10:0 drift base, two's complement (reset 0)
 0x0010 + v             LIGHT_YIELD[v]   RW    7:0 log light yield code of volume v (reset 0)
-0x0020 + v             STATUS[v]        WC    drop counts of volume v (section 5.2)
+0x0020 + v             STATUS[v]        WC    drop counts and table flag of volume v (5.2)
 0x1000 + 0x800 v + a   VIS[v][a]        RW    visibility word a of volume v (section 5.3)
 =====================  ===============  ====  =====================================
 
@@ -214,15 +214,24 @@ LIGHT_YIELD, STATUS and VIS are held in the partitions and are kept over
 -------------------
 
 Each count saturates at 255 and is sticky, and a read does not clear it. A
-write of any value clears all three counts. A drop that happens in the cycle of the clearing write is lost.
+write of any value clears all three counts and the table flag. A drop in the
+cycle of the clearing write is counted as the first of the new period, so the
+count of its kind reads 1 after the write.
+
+The table flag (bit 31) is set when a write to the volume's visibility table
+is made while the volume is sweeping (section 5.3). It stays set until the
+next STATUS write or ``rst_n``, and ``reg_rst_n`` keeps it. A write made
+within a few cycles of a sweep's first or last point read may or may not set
+it, since the bubble that carries the write can fall on either side.
 
 =========  ========================================================
-Bits       Count
+Bits       Field
 =========  ========================================================
 7:0        points dropped beyond the 256th of an event
 15:8       flashes dropped beyond the 8th of an event
 23:16      points dropped for a decreasing cluster number
-31:24      0
+30:24      0
+31         table flag: a visibility table write was made during a sweep
 =========  ========================================================
 
 5.3 Visibility table
@@ -235,8 +244,9 @@ visibility code of photodetector 4w + k (bits 8k+7 to 8k). The voxel number is
 
 A table write during a sweep takes effect from the next point read of that
 voxel. Scores of the event in progress may then mix old and new values, so
-software should load tables between runs. The table has no defined content
-after power-up.
+software should load tables between runs. Such a write sets the table flag in
+STATUS, which software can read after a run to see whether it happened. Reads
+of the table never set it. The table has no defined content after power-up.
 
 6 Partition ports
 =================
@@ -289,6 +299,14 @@ addresses 0x000 to 0x7FF are the visibility table, 0x800 is LIGHT_YIELD and
 0x801 is STATUS. The partition answers every access with one register
 response.
 
+The top drives a write's data word in the cycle after its address word, and
+register words go ahead of waiting point and flash words. An access executes
+two cycles after its last word is driven: the address word of a read, the
+data word of a write. A STATUS read returns the drops of the words driven
+before its address word. A clearing write clears the drops of the words
+driven before its data word, and the word driven in the cycle after the data
+word is the first of the new period.
+
 6.3 Outbound bus
 ----------------
 
@@ -322,7 +340,11 @@ flash words while scores are written       Score writes have priority on the sto
                                            words wait a cycle and their ready accounts for it.
 count fetch while the assignment reads     Count fetches have priority on the store's read port; the
                                            assignment waits a cycle.
-STATUS clear in the cycle of a drop        The drop is lost.
+STATUS clear in the cycle of a drop        The drop is counted after the clear: its count reads 1.
+table write during a sweep and STATUS      They never meet in one cycle. The partition serves one
+clear                                      register access at a time, and a table write is made while
+                                           its own access is held, before its response, so a clearing
+                                           write executes only after it.
 match words of different volumes           The order between volumes is free; within a volume it is the
                                            assignment order.
 point words of different volumes           Each volume keeps its own order. A word whose volume queue is
@@ -332,3 +354,27 @@ point words of different volumes           Each volume keeps its own order. A wo
 ``reg_rst_n`` in mid-transfer              Section 2. The core side completes the access it holds, and
                                            the next access waits until the core side is idle.
 =========================================  ==============================================================
+
+8 Revisions
+===========
+
+The ID register gives the revision. Revision 1 is in releases 1.0 and 1.1,
+revision 2 in release 1.2, which was made as an ECO on the layout of release
+1.1. Revision 2 differs from revision 1 in three points, listed in the table
+below.
+
+==============================  ==================================  ==================================
+Point                           Revision 1                          Revision 2
+==============================  ==================================  ==================================
+ID register                     0x4E464D01                          0x4E464D02
+STATUS bit 31                   0                                   table flag (section 5.2)
+drop in the cycle of the        lost                                counted as the first of the new
+clearing STATUS write                                               period
+==============================  ==================================  ==================================
+
+A table write during a sweep can mix old and new visibility values in the
+scores of one event, and revision 1 gave software no way to see whether that
+happened. The table flag shows it. A drop lost at the clearing write made a
+run's totals disagree with the sources' own counts by one, which revision 2
+removes. Software that reads STATUS bit 31 as 0 or treats the ID as a
+constant must be told of the change.

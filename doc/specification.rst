@@ -414,3 +414,29 @@ interface document says that such a write is lost. The request level to the
 core side now falls with ``reg_ack``, and a request held high through a
 whole register port reset is taken only once the host has lowered it. The
 partition is unchanged, and the top's outline stays as above.
+
+10 Revision 2
+=============
+
+Revision 2 is a change of the register view after release 1.1 was signed
+off, made as an ECO on that release's routed layout (release 1.2). Its
+reason and its register changes are given in section 8 of the interface
+document: STATUS bit 31 becomes a sticky table flag, a drop in the cycle of
+the clearing STATUS write is counted, and the ID reads 0x4E464D02. The
+processing, the memories, the ports of both levels and the outlines are
+unchanged.
+
+The flag is set in every cycle in which the visibility table's SRAM write
+enable is 1 while ``sweep_active`` of the event sequencer is 1. Both are
+flip-flops, so the set term is one gate. The STATUS write clears the flag,
+and a set in the same cycle would win, but the two cannot meet (interface
+document, section 7).
+
+The flag is a flip-flop on the free-running clock, not one of the counts
+behind ``u_status_gate``. Joining the counts would add the set term to that
+gate's enable, a path of the closed layout, and would open the gate for
+every table write during a sweep. A free-running flip-flop leaves the gate,
+its enable and its 24 registers as they are, and its clock costs one pin on
+an existing leaf of the tree. The count bit 0 of each kind takes the drop
+in the clearing cycle, and the other bits are unchanged. At the top, ID bits
+1:0 change, which is two gates on the read data hold's inputs.
