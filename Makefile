@@ -18,6 +18,14 @@ PROJECT_ROOT := $(abspath .)
 GRADE_DIR    ?= $(abspath $(BUILD))/grade
 export PROJECT_ROOT GRADE_DIR
 
+# The ECO builds in a folder of its own and reads the release's databases
+# from the base build.
+BASE_BUILD ?= $(BUILD)
+ECO_NAME    = rev2
+ECO_BUILD   = $(BASE_BUILD)/eco
+ECO_SOURCE  = $(ECO_BUILD)/$(ECO_NAME)
+export ECO
+
 STAGES = floorplan macros pins scan grid global stitch resize detail
 ROUTE_STAGES = cts grt route eco final gds routed-picture
 
@@ -71,6 +79,14 @@ ci-tests:
 	$(PYTHON) -m pytest -q tests
 	$(MAKE) check-reset-x
 	$(MAKE) check-layout-cases
+	$(MAKE) check-proofs
+
+# The point store proof must hold on the design and fail on a write index
+# without its reset.
+.PHONY: check-proofs
+check-proofs:
+	scripts/proofs/run_point_write_enable.sh . $(CI_DIR)/proofs/point_write_enable
+	tests/cases/proofs/run_cases.sh . $(CI_DIR)/proofs/cases
 
 ci-function:
 	@mkdir -p $(CI_DIR)
@@ -80,6 +96,19 @@ ci-function:
 	$(SIGNOFF) run signoff/nishio_fm.toml --only $(CI_FUNCTION) --out $(CI_DIR)/signoff_nishio_fm \
 	  > $(CI_DIR)/signoff_nishio_fm.log 2>&1 || { tail -40 $(CI_DIR)/signoff_nishio_fm.log; exit 1; }
 	@tail -1 $(CI_DIR)/signoff_nishio_fm.log
+	$(MAKE) ci-eco
+
+# The bench of revision 2 runs on the patched copy.
+CI_ECO_FUNCTION = lock,design,bench
+
+.PHONY: ci-eco
+ci-eco: eco-source
+	@mkdir -p $(CI_DIR)
+	@for level in volume_matcher nishio_fm; do \
+	  $(SIGNOFF) run signoff/$${level}_eco.toml --only $(CI_ECO_FUNCTION) --out $(CI_DIR)/signoff_$${level}_eco \
+	    > $(CI_DIR)/signoff_$${level}_eco.log 2>&1 || { tail -40 $(CI_DIR)/signoff_$${level}_eco.log; exit 1; }; \
+	  tail -1 $(CI_DIR)/signoff_$${level}_eco.log; \
+	done
 
 # The floorplan check must pass on the design and fail on the wrong settings.
 ci-physical: ci-flow check-floorplan
@@ -104,7 +133,11 @@ $(foreach target,synth $(STAGES) place abstract,$(eval $(target)-%: grade ; $$(M
 
 $(foreach target,synth $(STAGES) place,$(target)-nishio_fm): abstract-volume_matcher
 $(foreach target,$(ROUTE_STAGES),$(eval $(target)-%: grade ; $$(MAKE) LEVEL=$$* $(target)))
+ifeq ($(ECO),)
 $(foreach target,$(ROUTE_STAGES),$(target)-nishio_fm): abstract-volume_matcher grt-volume_matcher
+else
+final-nishio_fm gds-nishio_fm: abstract-volume_matcher
+endif
 check-floorplan-nishio_fm: abstract-volume_matcher
 
 ci-flow: grade
@@ -146,11 +179,12 @@ check-scan-cases: check-scan-volume_matcher
 # The reset check must fail on reg_ack without a reset and on a one-cycle
 # rst_n, each with unknown outputs. Their verdicts are printed as expected
 # failures, so that a log of a passing target shows no bare FAIL line.
-RESET_X_DIR = $(SIMULATION_DIR)/reset_x
+RESET_X_DIR  = $(SIMULATION_DIR)/reset_x
+RESET_X_ROOT = $(if $(ECO),$(ECO_SOURCE),.)
 
 # $(1) case folder, $(2) case, $(3) arguments of the check
 define reset_x_bad_case
-	@if scripts/reset_xcheck/run_reset_xcheck.sh . $(RESET_X_DIR)/$(1) $(3) > $(RESET_X_DIR)/$(1).log 2>&1; then \
+	@if scripts/reset_xcheck/run_reset_xcheck.sh $(RESET_X_ROOT) $(RESET_X_DIR)/$(1) $(3) > $(RESET_X_DIR)/$(1).log 2>&1; then \
 	  echo "ci: the reset check passed $(2)"; exit 1; fi
 	@tail -1 $(RESET_X_DIR)/$(1).log | grep -q '^reset_xcheck FAIL: [0-9]* unknown samples' \
 	  || { tail -3 $(RESET_X_DIR)/$(1).log; echo "ci: the reset check failed $(2) with no unknown output"; exit 1; }
@@ -160,7 +194,7 @@ endef
 .PHONY: check-reset-x
 check-reset-x:
 	@mkdir -p $(RESET_X_DIR)
-	scripts/reset_xcheck/run_reset_xcheck.sh . $(RESET_X_DIR)/design
+	scripts/reset_xcheck/run_reset_xcheck.sh $(RESET_X_ROOT) $(RESET_X_DIR)/design
 	$(call reset_x_bad_case,patched,reg_ack without a reset,tests/cases/reset_xcheck/reg_ack_without_reset.patch)
 	$(call reset_x_bad_case,short,a one-cycle rst_n,-Preset_xcheck_tb.CORE_RESET_CYCLES=1)
 	@echo "check-reset-x: the design passes and both bad cases fail as expected"
@@ -175,14 +209,29 @@ check-reset-x:
 # fails at the end if any did.
 SIGNOFF_DIR  = $(BUILD)/signoff
 SIGNOFF_LOGS = $(SIGNOFF_DIR)/logs
+ifeq ($(ECO),)
 SIGNOFF_CHECKS = signoff-volume_matcher signoff-nishio_fm flat-timing flat-timing-cases \
                  check-final-floorplan check-final-scan check-reset-x \
                  check-topmetal2 check-clock-trunks rc-correlation
+CONFIG_SUFFIX  =
+else
+SIGNOFF_CHECKS = signoff-volume_matcher signoff-nishio_fm flat-timing \
+                 check-final-floorplan check-final-scan check-reset-x \
+                 check-topmetal2 check-clock-trunks
+CONFIG_SUFFIX  = _eco
+endif
 
-.PHONY: signoff $(SIGNOFF_CHECKS)
+.PHONY: signoff signoff-checks $(SIGNOFF_CHECKS)
 
-signoff: gds-volume_matcher gds-nishio_fm routed-picture-volume_matcher routed-picture-nishio_fm \
-         chip-picture
+# Release 1.1 is built and signed off first, then the ECO on its databases.
+signoff:
+	@status=0; \
+	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+signoff-checks: gds-volume_matcher gds-nishio_fm routed-picture-volume_matcher routed-picture-nishio_fm \
+                chip-picture
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -207,7 +256,7 @@ SIGNOFF_LEVELS = signoff-volume_matcher signoff-nishio_fm
 
 $(SIGNOFF_LEVELS): signoff-%: grade
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run signoff/$*.toml --record > $(SIGNOFF_LOGS)/$*.run.log 2>&1 \
+	$(SIGNOFF) run signoff/$*$(CONFIG_SUFFIX).toml --record --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_LOGS)/$*.run.log 2>&1 \
 	  || { tail -40 $(SIGNOFF_LOGS)/$*.run.log; exit 1; }
 	@grep -E '^SIGNOFF' $(SIGNOFF_LOGS)/$*.run.log
 
@@ -243,8 +292,11 @@ check-layout-cases:
 FLAT_TIMING_DIR = $(BUILD)/flat_timing
 
 .PHONY: flat-timing flat-timing-cases
+# The ECO's new registers are reported by name.
+FLAT_WATCH = $(if $(ECO),-w '*status_table_flag*')
+
 flat-timing:
-	scripts/flat_timing/run_flat_timing.sh signoff/nishio_fm.toml $(SIGNOFF_DIR)/nishio_fm \
+	scripts/flat_timing/run_flat_timing.sh $(FLAT_WATCH) signoff/nishio_fm$(CONFIG_SUFFIX).toml $(SIGNOFF_DIR)/nishio_fm \
 	  $(FLAT_TIMING_DIR)/nishio_fm volume_matcher=$(SIGNOFF_DIR)/volume_matcher
 
 flat-timing-cases:
@@ -269,6 +321,43 @@ check-final-scan:
 	$(MAKE) LEVEL=nishio_fm check-scan SCAN_INPUT=$(BUILD)/nishio_fm/6_final.odb \
 	  SCAN_DIR=$(SIMULATION_DIR)/final/nishio_fm
 
+# ------------------------------------------------------------------------------
+# ECO of revision 2
+# ------------------------------------------------------------------------------
+
+# The RTL, bench, model and cases of revision 2 are a patch on a copy of the
+# release's own, so that the release still builds from its unchanged sources.
+# The copy is made again only when the patch or a copied file changes.
+ECO_PATCH = eco/$(ECO_NAME).patch
+ECO_COPY  = rtl tb model tests designs doc/test_plan.rst
+ECO_MAKE  = $(MAKE) ECO=$(ECO_NAME) BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) GRADE_DIR=$(GRADE_DIR)
+
+.PHONY: eco-source eco-build eco-signoff handoff-eco
+
+eco-source:
+	@mkdir -p $(ECO_BUILD)
+	@{ sha256sum $(ECO_PATCH); find $(ECO_COPY) -type f | sort | xargs sha256sum; } > $(ECO_SOURCE).stamp.new
+	@if [ -d $(ECO_SOURCE) ] && cmp -s $(ECO_SOURCE).stamp.new $(ECO_SOURCE).stamp; then \
+	  rm $(ECO_SOURCE).stamp.new; \
+	else \
+	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/doc && \
+	  cp -r $(filter-out doc/%,$(ECO_COPY)) $(ECO_SOURCE)/ && cp $(filter doc/%,$(ECO_COPY)) $(ECO_SOURCE)/doc/ && \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH) && \
+	  mv $(ECO_SOURCE).stamp.new $(ECO_SOURCE).stamp && echo "eco-source: $(ECO_PATCH) applied in $(ECO_SOURCE)"; \
+	fi
+
+# Both levels of release 1.1 are routed first; the partition's ECO then gives
+# the views on which the top's ECO is made and signed off.
+eco-build: eco-source gds-volume_matcher gds-nishio_fm
+	$(ECO_MAKE) synth-volume_matcher gds-volume_matcher abstract-volume_matcher
+	$(ECO_MAKE) synth-nishio_fm gds-nishio_fm
+
+eco-signoff: eco-build
+	$(ECO_MAKE) signoff-checks
+
+handoff-eco: eco-build
+	$(ECO_MAKE) handoff
+
 clean-%: FORCE
 	rm -rf $(BUILD)/$*
 
@@ -279,6 +368,16 @@ else
 # ==============================================================================
 
 export BUILD_DIR := $(abspath $(BUILD))
+
+# An ECO level synthesizes the patched copy, and its stages start from the
+# release's databases in the base build.
+ifneq ($(ECO),)
+ECO_RTL       = $(abspath $(ECO_SOURCE))/rtl
+VERILOG_FILES = $(sort $(wildcard $(ECO_RTL)/common/*.v)) \
+                $(sort $(wildcard $(ECO_RTL)/$(if $(filter nishio_fm,$(LEVEL)),top,partition)/*.v))
+BASE_B        = $(BASE_BUILD)/$(LEVEL)
+endif
+
 include flow/$(LEVEL)/config.mk
 
 B             := $(BUILD)/$(LEVEL)
@@ -447,13 +546,52 @@ FINAL_GDS = $(B)/6_final.gds
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
-$(B)/6_final.stamp: $(B)/5_3_eco.odb FORCE
-	$(call stamp,$(CONFIG_INPUTS) flow/scripts/final.tcl $(B)/5_3_eco.odb)
+ifeq ($(ECO),)
+FINAL_SOURCE = $(B)/5_3_eco.odb
+else
+FINAL_SOURCE = $(B)/6_1_eco.odb
+endif
+
+$(B)/6_final.stamp: $(FINAL_SOURCE) FORCE
+	$(call stamp,$(CONFIG_INPUTS) flow/scripts/final.tcl $(FINAL_SOURCE))
 
 $(FINAL_DB): export DEF_OUTPUT = $(abspath $(FINAL_DEF))
 $(FINAL_DB): export NETLIST_OUTPUT = $(abspath $(FINAL_V))
 $(FINAL_DB): $(B)/6_final.stamp
-	$(call openroad_stage,flow/scripts/final.tcl,$(B)/5_3_eco.odb,$@)
+	$(call openroad_stage,flow/scripts/final.tcl,$(FINAL_SOURCE),$@)
+
+# ------------------------------------------------------------------------------
+# Functional ECO
+# ------------------------------------------------------------------------------
+
+# The patch logic is mapped alone and written as a cell list; the ECO stage
+# binds it to the release's pins, places it in free sites and routes the nets
+# that it touches.
+ifneq ($(ECO),)
+ECO_BIND_FILE = eco/$(LEVEL)_$(ECO).tcl
+ECO_PATCH_V   = eco/$(LEVEL)_$(ECO)_patch.v
+ECO_PATCH_TCL = $(B)/$(ECO)_patch.tcl
+ECO_YOSYS     = read_verilog $(ECO_PATCH_V); synth -top $(LEVEL)_$(ECO)_patch -flatten; \
+                abc -liberty $(SLOW_STDCELL_LIB) $(foreach cell,$(DONT_USE_CELLS),-dont_use $(cell)); \
+                opt_clean -purge; stat -liberty $(SLOW_STDCELL_LIB); write_json $(B)/$(ECO)_patch.json
+
+$(B)/$(ECO)_patch.stamp: FORCE
+	$(call stamp,$(ECO_PATCH_V) scripts/eco/patch_cells.py $(SLOW_STDCELL_LIB))
+
+$(ECO_PATCH_TCL): $(B)/$(ECO)_patch.stamp
+	@mkdir -p $(B)/logs
+	yosys -q -l $(B)/logs/$(ECO)_patch.log -p "$(ECO_YOSYS)" > /dev/null
+	$(PYTHON) scripts/eco/patch_cells.py $(B)/$(ECO)_patch.json --top $(LEVEL)_$(ECO)_patch --output $@
+
+$(B)/6_1_eco.stamp: $(BASE_B)/6_final.odb $(ECO_PATCH_TCL) FORCE
+	$(call stamp,$(CONFIG_INPUTS) flow/scripts/eco_functional.tcl flow/scripts/trunk_route.tcl \
+	  $(ECO_BIND_FILE) $(ECO_PATCH_TCL) $(BASE_B)/6_final.odb)
+
+$(B)/6_1_eco.odb: export ECO_BINDING = $(abspath $(ECO_BIND_FILE))
+$(B)/6_1_eco.odb: export ECO_PATCH = $(abspath $(ECO_PATCH_TCL))
+$(B)/6_1_eco.odb: $(B)/6_1_eco.stamp
+	$(call openroad_stage,flow/scripts/eco_functional.tcl,$(BASE_B)/6_final.odb,$@)
+endif
 
 # The platform's stream-out reads the DEF from its results folder, where its
 # layer file finds the LEFs. It streams the level's own cells from the kit and
@@ -573,8 +711,10 @@ CHECK_SETTINGS ?= $(LEVEL_SETTINGS)
 
 CHECK_SCAN_LINKS ?= 0
 
-check: $(CHECK_DB) $(B)/2_1_floorplan.odb $(B)/1_synth.v
-	STAGE_INPUT=$(abspath $(CHECK_DB)) FLOORPLAN_DB=$(abspath $(B)/2_1_floorplan.odb) CHECK_SCAN_LINKS=$(CHECK_SCAN_LINKS) \
+CHECK_FLOORPLAN = $(if $(ECO),$(BASE_B),$(B))/2_1_floorplan.odb
+
+check: $(CHECK_DB) $(CHECK_FLOORPLAN) $(B)/1_synth.v
+	STAGE_INPUT=$(abspath $(CHECK_DB)) FLOORPLAN_DB=$(abspath $(CHECK_FLOORPLAN)) CHECK_SCAN_LINKS=$(CHECK_SCAN_LINKS) \
 	SYNTH_NETLIST=$(abspath $(B)/1_synth.v) \
 	CHECK_SETTINGS=$(abspath $(CHECK_SETTINGS)) \
 	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
@@ -638,6 +778,13 @@ rc-correlation: $(B)/5_1_grt.odb $(FINAL_DB)
 	$(PYTHON) scripts/rc_correlation/compare_slews.py --estimate $(RC_DIR)/estimate.tsv \
 	  --extracted $(RC_DIR)/extracted.tsv --title "of $(LEVEL)" > $(RC_DIR)/rc_correlation.rpt
 	@tail -1 $(RC_DIR)/rc_correlation.rpt
+	$(RC_SLEWS) RC_SCRIPT=$(FLOW_SCRIPTS)/wire_rc.tcl RC_VIEW=slew STAGE_INPUT=$(abspath $(B)/5_1_grt.odb) SPEF_INPUT= \
+	OUTPUT=$(abspath $(RC_DIR))/estimate_slew_view.tsv $(OPENROAD) -no_init -threads $(NUM_CORES) -exit \
+	  scripts/rc_correlation/net_slews.tcl > $(RC_DIR)/estimate_slew_view.log 2>&1 \
+	  || { tail -20 $(RC_DIR)/estimate_slew_view.log; exit 1; }
+	$(PYTHON) scripts/rc_correlation/compare_slews.py --estimate $(RC_DIR)/estimate_slew_view.tsv \
+	  --extracted $(RC_DIR)/extracted.tsv --title "of $(LEVEL), slew view" > $(RC_DIR)/rc_correlation_slew_view.rpt
+	@tail -1 $(RC_DIR)/rc_correlation_slew_view.rpt
 
 rc-fit: rc-correlation
 	$(PYTHON) scripts/rc_correlation/fit_rc.py --def $(FINAL_DEF) --spef $(SIGNOFF_SPEF)/typ_1p20V_25C.spef \

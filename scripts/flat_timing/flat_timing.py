@@ -186,6 +186,7 @@ def plan(options):
                 'FLAT_RESULTS': os.path.abspath(folder / f'{name}.tsv'),
                 'FLAT_PATHS': os.path.abspath(folder / f'{name}.paths.rpt'),
                 'FLAT_CLOCK_SLEW_LIMIT': str(CLOCK_SLEW_LIMIT_NS),
+                'FLAT_WATCH': options.watch,
             }
             for module, partition in partitions.items():
                 environment[f'FLAT_SPEF_{module}'] = existing(
@@ -216,7 +217,8 @@ def run_session(session):
 # Results
 # ----------------------------------------------------------------------------
 def read_results(session, status):
-    rows = {'clock': {}, 'unmeasured': {}, 'clock_pin': [], 'slew_pin': [], 'instances': [], 'problems': []}
+    rows = {'clock': {}, 'unmeasured': {}, 'clock_pin': [], 'slew_pin': [], 'instances': [], 'watch': [],
+            'problems': []}
     results = Path(session['env']['FLAT_RESULTS'])
     if status != 0:
         rows['problems'].append(f'sta ended with {status}' if isinstance(status, str) else f'sta exit status {status}')
@@ -230,7 +232,7 @@ def read_results(session, status):
             rows['clock'][(fields[1], fields[2])] = fields[3:]
         elif kind == 'unmeasured':
             rows['unmeasured'][fields[1]] = fields[2:]
-        elif kind in ('clock_pin', 'slew_pin', 'instances'):
+        elif kind in ('clock_pin', 'slew_pin', 'instances', 'watch'):
             rows[kind].append(fields[1:])
         elif kind == 'slack':
             rows[('slack', fields[1])] = fields[2:]
@@ -240,6 +242,8 @@ def read_results(session, status):
             rows[kind] = fields[1:]
     if 'done' not in rows:
         rows['problems'].append('the session did not finish')
+    if session['env']['FLAT_WATCH'] and not rows['watch']:
+        rows['problems'].append(f"no register matches {session['env']['FLAT_WATCH']}")
 
     # Timer errors, and parasitics that name what the netlist lacks
     log = session['log'].read_text(errors='replace').splitlines()
@@ -397,6 +401,9 @@ def write_report(path, options, top_module, sessions, partitions, outcomes, item
             lines.append(f'  arrival  {clock:8s} {kind:6s} {float(middle):7.3f} ns (late {float(late):.3f})  {pin}')
         for pin, slew in rows['slew_pin']:
             lines.append(f'  slew     {float(slew):7.3f} ns  {pin}')
+        for clock, pin, early, late, setup, hold in rows['watch']:
+            lines.append(f'  watched  {clock:8s} clock {float(early):.3f} to {float(late):.3f} ns, '
+                         f'setup {setup or "none"} ns, hold {hold or "none"} ns  {pin}')
     Path(path).write_text('\n'.join(lines) + '\n')
 
 
@@ -410,6 +417,7 @@ def main():
     parser.add_argument('--partition', action='append', default=[],
                         help="MODULE=FOLDER, a hardened partition's sign-off folder (default: its report's)")
     parser.add_argument('--extra-sdc', action='append', default=[], help='SDC fragment read after the mode')
+    parser.add_argument('--watch', default='', help='registers whose clock arrival and slacks are reported, a glob')
     parser.add_argument('--out', required=True, help='output folder')
     parser.add_argument('--jobs', type=int, default=4, help='sessions run at once, at most 4')
     options = parser.parse_args()

@@ -228,6 +228,19 @@ foreach clock [all_clocks] {
         }
         lassign $times early late
         set row [list [get_full_name $pin] $early [expr {($early + $late) / 2}] $late]
+        if {$::env(FLAT_WATCH) ne "" && [string match $::env(FLAT_WATCH) [get_full_name $instance]]} {
+            set hold ""
+            set setup ""
+            foreach data [get_pins -quiet [get_full_name $instance]/D] {
+                foreach path [find_timing_paths -path_delay min -to $data] {
+                    set hold [ns [$path slack]]
+                }
+                foreach path [find_timing_paths -path_delay max -to $data] {
+                    set setup [ns [$path slack]]
+                }
+            }
+            record watch $name [get_full_name $pin] [ns $early] [ns $late] $setup $hold
+        }
         if {[get_property $instance is_memory] || [get_property $instance is_macro]} {
             lappend macros $row
         } else {

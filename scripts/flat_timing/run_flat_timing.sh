@@ -5,19 +5,22 @@
 
 set -o pipefail
 
-usage="usage: run_flat_timing.sh [-s EXTRA.sdc]... [-j JOBS] CONFIG LEVEL_DIR OUT_DIR [PARTITION=DIR]...
+usage="usage: run_flat_timing.sh [-s EXTRA.sdc]... [-j JOBS] [-w REGISTERS] CONFIG LEVEL_DIR OUT_DIR [PARTITION=DIR]...
   CONFIG     sign-off configuration of the level, e.g. signoff/nishio_fm.toml
   LEVEL_DIR  its sign-off folder, holding layout/final.v and parasitics/CORNER.spef
   OUT_DIR    folder for the sessions and flat_timing.rpt
   PARTITION=DIR  sign-off folder of a hardened partition (default: that of its report)
-  -s EXTRA.sdc   fragment read after each mode's SDC; -j sessions at once, at most 4"
+  -s EXTRA.sdc   fragment read after each mode's SDC; -j sessions at once, at most 4
+  -w REGISTERS   glob of register instances whose clock arrival and slacks are reported"
 
 extra=()
 jobs=4
-while getopts "s:j:h" option; do
+watch=
+while getopts "s:j:w:h" option; do
   case $option in
     s) extra+=("$(realpath -ms "$OPTARG")") ;;
     j) jobs=$OPTARG ;;
+    w) watch=$OPTARG ;;
     *) echo "$usage"; echo "flat_timing: FAIL (wrong arguments)"; exit 1 ;;
   esac
 done
@@ -53,7 +56,7 @@ start=$(date +%s)
 # Paths in the configuration are relative to the project's root.
 mkdir -p "$out"
 cd "$root" || exit 1
-arguments=(--config "$config" --top-dir "$level_dir" --out "$out" --jobs "$jobs" "${partitions[@]}")
+arguments=(--config "$config" --top-dir "$level_dir" --out "$out" --jobs "$jobs" --watch "$watch" "${partitions[@]}")
 for fragment in "${extra[@]}"; do
   arguments+=(--extra-sdc "$fragment")
 done

@@ -3,7 +3,8 @@
 # ==============================================================================
 #
 # Environment: CORNERS (the one corner timed), LIB_FILES (its Liberty), STAGE_INPUT (database), SDC_FILE,
-# RC_SCRIPT (the wire RC that the estimate uses), SPEF_INPUT (extracted
+# RC_SCRIPT (the wire RC that the estimate uses), RC_VIEW (its view, timing
+# when empty), SPEF_INPUT (extracted
 # parasitics; when empty, the database's global routes are estimated), and
 # OUTPUT (a table of net, worst pin, slew in ns).
 
@@ -14,6 +15,9 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(SDC_FILE)
 source $::env(RC_SCRIPT)
+if { [info exists ::env(RC_VIEW)] && $::env(RC_VIEW) != "" } {
+  wire_rc $::env(RC_VIEW)
+}
 
 if { $::env(SPEF_INPUT) != "" } {
   read_spef $::env(SPEF_INPUT)

@@ -32,7 +32,7 @@ for tool in iverilog vvp; do
 done
 models="$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
         $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-        $root/scripts/scan_shift/sg13g2_slgcp_1.v"
+        $here/../scan_shift/sg13g2_slgcp_1.v"
 for file in $models "$here/reset_xcheck_tb.v"; do
   [ -f "$file" ] || fail "missing $file"
 done

@@ -1,0 +1,34 @@
+# ==============================================================================
+# nishio_fm_rev2.tcl : revision 2 ECO binding of the top level
+# ==============================================================================
+
+set eco_prefix            eco_rev2
+set eco_tap_buffer        sg13g2_buf_2
+set eco_tap_distance      100
+set eco_max_displacement  40
+set eco_slew_limit        1.0
+
+# ------------------------------------------------------------------------------
+# Patch inputs: the net on each pin of release 1.1
+# ------------------------------------------------------------------------------
+
+set patch_inputs [dict create \
+  core_decode      [list {u_register_bridge/core_state\[1\]$_DFF_PN0_} Q] \
+  access_write     [list {u_register_bridge/forward_write$_DFF_P_} Q] \
+  read_data_0_next [list {u_register_bridge/read_data\[0\]$_DFF_P_} D] \
+  read_data_1_next [list {u_register_bridge/read_data\[1\]$_DFF_P_} D]]
+
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  dict set patch_inputs "access_address\[$bit\]" \
+    [list "u_register_bridge/access_address\\\[$bit\\\]\$_DFF_P_" Q]
+}
+
+# ------------------------------------------------------------------------------
+# Patch outputs: the pins that they take over
+# ------------------------------------------------------------------------------
+
+set patch_outputs [list \
+  read_data_0_eco [list {u_register_bridge/read_data\[0\]$_DFF_P_} D] \
+  read_data_1_eco [list {u_register_bridge/read_data\[1\]$_DFF_P_} D]]
+
+set new_flops [dict create]
