@@ -558,6 +558,23 @@ A net that the repair leaves at its target of 0.74 ns with a ratio of 1.365
 would extract at 1.01 ns, so this margin is not proven to hold every pin to
 0.9 ns.
 
+``make rc-correlation`` reports both views in every release run. Release
+1.1 (run S10) gave the ratios below.
+
+========================  ========================  ========================
+Estimate on S10           Partition                 Top
+========================  ========================  ========================
+timing view               1.489 mean, 1.981 worst   1.347 mean, 1.797 worst
+slew view                 1.039 mean, 1.275 worst   1.108 mean, 1.361 worst
+========================  ========================  ========================
+
+The worst ratio of the slew view, 1.361 at the top, is above the 1.22 of the
+fit on which the 26% rests, so the margin is derived again from it:
+m = 1 - 0.9 / 1.361 = 34%. Release 1.1 was routed with 26% and is frozen;
+extracted, every pin of it stands at or below 0.897 ns (S10). The ECO of
+revision 2 repairs its new nets with 34% (``eco_repair_slew_margin``), a
+target of 0.66 ns on the slew view.
+
 5.6 Repair passes and the setup margin at the top
 --------------------------------------------------
 

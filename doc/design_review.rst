@@ -334,3 +334,113 @@ specification. Each names the run that covers it; S10 is the release run of
      - The top's global route repairs setup with 0.25 ns in hand.
      - run Q8 (+0.281 ns on the global route); S10's sign-off reads
        +0.161 ns at the top and flat timing +0.163 ns
+
+6 Revision 2 and the review of release 1.1
+==========================================
+
+Revision 2 of the register view (interface document, section 8) came as a
+change request after release 1.1 was signed off, and it is made as an ECO on
+that release's routed databases (integration notes, section 9). Its points,
+and two findings of the review of release 1.1, are listed below. E0 is the
+ECO's trial on a copy of S10's build (``runs/e0_eco_trial.rst``); E1 is the
+release run of 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A visibility table write during a sweep can mix old and new values in
+       an event's scores, and nothing shows whether that happened.
+     - medium
+     - STATUS bit 31 is a sticky table flag, set by a table write while the
+       volume sweeps and cleared by the STATUS write and ``rst_n``; a
+       flip-flop on the free-running clock (specification, section 10).
+     - ``test=registers,seed=3`` of revision 2 in each volume (set in a
+       sweep, not set between sweeps or by reads, held, read with the
+       counts, cleared by the write and by ``rst_n``, kept over
+       ``reg_rst_n``), on the RTL in CI and on the ECO'd netlists in E0
+   * - V2
+     - A drop in the cycle of the clearing STATUS write is lost, so a run's
+       totals can disagree with the sources' own counts by one.
+     - low
+     - Counted as the first of the new period: bit 0 of each count takes the
+       drop in the clearing cycle.
+     - ``test=edge_cases,seed=1`` and ``seed=10`` of revision 2: one drop of
+       each kind placed in the slot after the data word, found by a paired
+       read at the same timing; revision 1 fails them by one count
+   * - V3
+     - The ID does not tell revision 2 from revision 1.
+     - low
+     - ID reads 0x4E464D02.
+     - every ID read of the revision 2 bench
+   * - V4
+     - Place and route again would discard a closed layout, and an ECO that
+       moves, removes or resizes a release cell changes what was signed off.
+     - high
+     - The ECO stage locks every release cell, adds cells only in free
+       sites, routes only the nets it touches, and stops on a moved or
+       resized cell; ``[frozen]`` holds placement, pins, pin order and
+       outline against release 1.1.
+     - ``frozen`` of both ECO configurations in E0, with their targets on
+       cells added, removed, resized and moved and nets routed again
+   * - V5
+     - New nets of the patch run between clusters up to 740 um apart and
+       could break the slew limit, or load the release's nets and paths
+       (E0's first attempt: 2.68 ns on one new net, a scan-out path of
+       release 1.1 at -0.147 ns).
+     - high
+     - Inputs far from the patch or at the fanout limit are read through a
+       tap buffer beside their driver; the new nets alone are repaired on
+       the slew view with a 34% margin (V8); the table flag takes a register
+       leaf with room under the fanout limit of 8.
+     - ``electrical``, ``slack`` and ``clocks`` of both ECO configurations,
+       flat timing over the ECO'd levels with the table flags' clock
+       arrival and hold at the fast corner (E0)
+   * - V6
+     - A new flip-flop outside the chains leaves it untested.
+     - medium
+     - The table flag joins the shortest chain of each partition, ahead of
+       that chain's nearest flip-flop (four chains of 1,157).
+     - scan shift through every chain of both ECO'd netlists, floorplan check
+       with the scan link limit on the ECO'd databases (E0)
+   * - V7
+     - The patch is hand-written against the release's flip-flops and can
+       differ from the revised RTL (E0's first attempt read the access state's
+       execute bit from the wrong one-hot bit, and five registers per
+       partition differed).
+     - high
+     - The bindings name the one-hot bits that synthesis gives; sign-off's
+       ``equiv`` compares each ECO'd netlist with the synthesis of the patched
+       RTL and ``rtl`` with the patched RTL, and the bench runs on the ECO'd
+       netlists in gate-level simulation.
+     - ``equiv``, ``rtl`` and ``gatesim`` of both ECO configurations (E0)
+   * - V8
+     - The slew repairs keep 26% of the limit in hand on the strength of the
+       slew view's worst ratio to extraction read once by hand on S7
+       (1.365); S10's correlation report gave the timing view alone.
+     - medium
+     - ``make rc-correlation`` reports the slew view too, in every release
+       run. On S10 it reads 1.275 worst at the partition and 1.361 at the
+       top, above the 1.22 on which 26% rests, so the margin is derived
+       again as 34% and the ECO repairs its new nets with it; release 1.1
+       is frozen with 26% (constraints, section 5.5).
+     - S10's build, read again; every release run from E1
+   * - V9
+     - The point store's write enable stuck at 1 was argued equivalent
+       without a test or proof. A core reset right after a point write does
+       leave the stores different, which the argument missed.
+     - low
+     - None needed: no port sees it. The write index restarts at 0 after a
+       reset and a sweep reads only below the count, so the differing word
+       is rewritten before any read. The enable is kept, since the macro
+       does not arbitrate a read and a write of one word, which the mutant
+       makes and the design never does.
+     - ``scripts/proofs/run_point_write_enable.sh``, a k-induction proof on
+       the decoder and sequencer with one tracked address, with three covers
+       and a bad case without the write index reset that must fail (CI)

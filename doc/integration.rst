@@ -422,8 +422,89 @@ checked only through the slack of its reports. The hand-off SDC was read
 back at the slow corner alone. At the fast corner its reference pins are
 those chosen at the slow corner.
 
-9 Open items
-============
+9 ECO of revision 2
+===================
+
+9.1 Procedure
+-------------
+
+Release 1.2 is revision 2 of the register view (interface document,
+section 8), made as an ECO on the routed databases of release 1.1, which
+``make`` still builds from the unchanged RTL and scripts. The change is kept
+in ``eco/``:
+
+=================================  ================================================================
+File                               Contents
+=================================  ================================================================
+``eco/rev2.patch``                 RTL, model, cases, bench and test plan of revision 2, applied by
+                                   ``make eco-source`` to a copy in ``build/eco/rev2/``
+``eco/<level>_rev2_patch.v``       the logic that the ECO adds, written against the release's
+                                   flip-flops and the old next state of each changed register
+``eco/<level>_rev2.tcl``           where each input of that logic is read and each output goes,
+                                   and the new flip-flops with their reset and clock leaves
+``eco/designs/<level>.json``       design descriptions of revision 2, on the patched copy
+``signoff/<level>_eco.toml``       sign-off of the ECO: the locked limits, ``[frozen]`` against
+                                   release 1.1's final database and the ECO's targets
+=================================  ================================================================
+
+The ECO stage (``flow/scripts/eco_functional.tcl``) starts from
+``build/<level>/6_final.odb`` and writes ``build/eco/<level>/6_1_eco.odb``,
+from which the final database, GDS, abstract and hand-off views of release
+1.2 are made as for any level. The patch logic is mapped alone by Yosys
+with the aged slow Liberty, and the stage then
+
+1. takes the fill out and locks every cell of release 1.1,
+2. makes the patch's cells and flip-flops and binds them to the release's
+   pins, each output taking over the pin whose old net becomes its input,
+3. places each new cell at the mean of the cells that it connects to and
+   legalizes the new cells alone,
+4. reads an input through a buffer beside its driver where the release's
+   net would pass the fanout limit of 8 or reach a patch cell over 100 um
+   away, so that a release net gains one short branch,
+5. repairs the new nets alone, with every release cell and net held, on the
+   slew view with a 34% margin (constraints, section 5.5),
+6. clocks each new flip-flop from the nearest register leaf that has room
+   under the fanout limit, and puts it in a shortest scan chain ahead of
+   that chain's nearest flip-flop,
+7. clears the wires of every net whose pins changed and routes them, with
+   the clock trunks held as fixed metal, then repairs antennas,
+8. puts back every fill cell that no new cell covers and fills the gaps.
+
+It stops on a moved or resized cell of release 1.1, a routing marker or an
+antenna violation, and it lists every cell added and every net routed again
+in ``build/eco/<level>/reports/6_1_eco_changes.rpt``, with the reason for
+each net (new, pins changed, or moved by the router). ``make signoff`` signs
+off release 1.1, then builds and signs off the ECO; ``make handoff-eco``
+writes the views of release 1.2 to ``build/eco/handoff/``.
+
+9.2 Hand-off views of revision 2
+--------------------------------
+
+The views of release 1.2 are those of section 8, made from the ECO's final
+databases in ``build/eco/handoff/<level>/``. The partition's LEF abstract is
+the same as release 1.1's, since the ECO keeps its pins and outline, and the
+top was routed on it. Its timing models are written again from the ECO's
+database, one corner in a session, and the top is signed off on them. The
+ports, pins, constraints, scan ports and outlines are unchanged. STATUS bit
+31 and the ID are new in the register view, and the table flag adds one
+flip-flop to one scan chain of each partition (four chains of 1,157).
+
+9.3 Note for the next change
+----------------------------
+
+A further change goes on the ECO's final databases in the same way, with a
+patch and binding of its own and a ``[frozen]`` table against release 1.2.
+The binding names flip-flops by their instance names in the routed
+database, which synthesis derives from the RTL's register names, and old
+next-state nets by the data pin they drive, so a change that is written
+as the old next state combined with new terms needs no net names. Inputs
+are read from flip-flop outputs, never from combinational nets, whose names
+and functions the synthesis of release 1.1 does not keep. The stage needs
+free sites near the logic it changes: the partition stood at 58%
+utilization.
+
+10 Open items
+=============
 
 The design is signed off: in release 1.1 (run S10) both levels give
 ``SIGNOFF PASS``, and every check of the project's own passes. Release 1.0 (run S5) had left the top's slew at the slow

@@ -8,12 +8,18 @@ set eco_tap_distance      100
 set eco_max_displacement  40
 set eco_slew_limit        1.0
 
+# The new nets are repaired on the slew view with the margin that its worst
+# ratio to extraction on S10 asks for (constraints, section 5.5).
+set eco_repair_slew_margin 34
+
 # ------------------------------------------------------------------------------
 # Patch inputs: the net on each pin of release 1.1
 # ------------------------------------------------------------------------------
 
+# Synthesis recodes the core state one hot, and the decode state is bit 2,
+# the bit that forward_hit gates into decode_local.
 set patch_inputs [dict create \
-  core_decode      [list {u_register_bridge/core_state\[1\]$_DFF_PN0_} Q] \
+  core_decode      [list {u_register_bridge/core_state\[2\]$_DFF_PN0_} Q] \
   access_write     [list {u_register_bridge/forward_write$_DFF_P_} Q] \
   read_data_0_next [list {u_register_bridge/read_data\[0\]$_DFF_P_} D] \
   read_data_1_next [list {u_register_bridge/read_data\[1\]$_DFF_P_} D]]

@@ -8,6 +8,10 @@ set eco_tap_distance      100
 set eco_max_displacement  40
 set eco_slew_limit        1.0
 
+# The new nets are repaired on the slew view with the margin that its worst
+# ratio to extraction on S10 asks for (constraints, section 5.5).
+set eco_repair_slew_margin 34
+
 # ------------------------------------------------------------------------------
 # Patch inputs: the net on each pin of release 1.1
 # ------------------------------------------------------------------------------
@@ -20,12 +24,14 @@ proc decoder_bit { register bit suffix } {
   return [list "u_decoder/$register\\\[$bit\\\]\$$suffix" Q]
 }
 
+# Synthesis recodes the access state one hot, and the execute state is
+# bit 1, the bit that register_address[11] gates into execute_local.
 set patch_inputs [dict create \
   input_valid        [decoder_flop {input_valid$_DFF_PN0_}] \
   input_data_29      [decoder_bit input_data 29 _DFF_P_] \
   input_data_31      [decoder_bit input_data 31 _DFF_P_] \
   flash_kept_3       [decoder_bit flash_kept 3 _DFF_PN0_] \
-  register_execute   [decoder_bit register_state 2 _DFF_PN0_] \
+  register_execute   [decoder_bit register_state 1 _DFF_PN0_] \
   register_write     [decoder_flop {table_access_write$_DFFE_PN0P_}] \
   table_write_enable [list {u_scoring/u_visibility_table/write_enable$_DFF_PN0_} Q] \
   sweep_active       [list {u_sequencer/point_read_enable$_DFFE_PN0P_} Q] \

@@ -458,7 +458,7 @@ if { $tap_count > 0 } {
 }
 
 # The repair sees the new nets alone, on the slew view with the margin that
-# its measured error needs, so no cell or net of the release is resized or
+# its measured error needs, and no cell or net of the release is resized or
 # buffered.
 set new_net_names {}
 foreach net $changed_nets {
@@ -483,7 +483,7 @@ foreach net [$block getNets] {
 }
 wire_rc slew
 estimate_parasitics -placement
-repair_slews ECO $grt_slew_margin $grt_cap_margin
+repair_slews ECO $eco_repair_slew_margin $grt_cap_margin
 foreach inst [$block getInsts] {
   if { ![info exists start_master([$inst getName])] && ![info exists is_new($inst)] } {
     add_new $inst
@@ -504,7 +504,7 @@ foreach net [$block getNets] {
 legalize_new
 estimate_parasitics -placement
 
-set slew_limit [expr {$eco_slew_limit * (100 - $grt_slew_margin) / 100.0}]
+set slew_limit [expr {$eco_slew_limit * (100 - $eco_repair_slew_margin) / 100.0}]
 set worst_new 0
 set worst_name ""
 foreach net $changed_nets {
