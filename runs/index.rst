@@ -529,3 +529,24 @@ cell area without macros.
      - 0
      - 269,939
      - ``s10_release.rst``
+   * - E0
+     - volume_matcher, ECO of revision 2 on S10
+     - ECO stage, GDS, sign-off (PASS, ``frozen`` passing)
+     - +0.250
+     - 0
+     - +0.083 (fast)
+     - not read
+     - 0
+     - 565,650
+     - ``e0_eco_trial.rst``
+   * - E0
+     - nishio_fm, ECO of revision 2 on S10
+     - ECO stage (0 markers after one antenna round); sign-off not completed
+       (the machine was stopped)
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run (0 routing markers)
+     - not read
+     - ``e0_eco_trial.rst``

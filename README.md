@@ -118,8 +118,13 @@ bench cases and compares them with the committed ones; runs the model's
 pytest; runs the four-state reset check (which must also fail on
 `tests/cases/reset_xcheck/` and on a one-cycle reset); runs the TopMetal2
 spacing check and the clock trunk audit on their generated good and bad
-cases; runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels; takes the partition through placement, scan stitching and repair
+cases; proves that the point store's write enable stuck at 1 changes no
+word that a sweep reads (which must also fail without the write index
+reset, `tests/cases/proofs/`); runs
+`signoff run --only lock,design,bench,coverage,mutants` at both levels on
+release 1.1's RTL, and `signoff run --only lock,design,bench` on both ECO
+configurations, whose bench of revision 2 runs on the copy that
+`eco/rev2.patch` makes in `build/eco/rev2/`; takes the partition through placement, scan stitching and repair
 with the flow's own checks (unconstrained endpoints, constraints that match
 nothing, macro legality, unconnected supplies); runs the floorplan check
 (which must also fail on `tests/cases/floorplan/`); runs
@@ -214,10 +219,19 @@ Section 8 of `doc/integration.rst` lists each view and how it was checked. It to
 - Mutants that survive the bench are argued equivalent: the flash index at
   the end of a sweep (read only after the next sweep reloads it), the
   arbiter's address hold (the partition's ready is always high in the cycle
-  after a start), the point store's write enable stuck at 1 (every extra
-  write repeats the stored word, and reloads start from index 0), the
-  sequencer's point index without reset (read only while a sweep runs), and
-  the register bridge's request synchronizer first stage without reset (the
-  request then reaches the core one `clk` cycle earlier after a core reset,
-  a latency that the interface does not fix). S10's top run left 22, 94, 99
-  and 113 of these, and its partition run 29.
+  after a start), the sequencer's point index without reset (read only while
+  a sweep runs), and the register bridge's request synchronizer first stage
+  without reset (the request then reaches the core one `clk` cycle earlier
+  after a core reset, a latency that the interface does not fix). S10's top
+  run left 22, 94, 99 and 113 of these, and its partition run 29. The point
+  store's write enable stuck at 1, argued equivalent in release 1.1, is now
+  proved so at the ports: `scripts/proofs/run_point_write_enable.sh` proves
+  by k-induction on the decoder and sequencer, with one tracked address,
+  that no word that a sweep reads differs from the design's, in either
+  buffer and at an event's last point, and a bad case without the write
+  index reset must fail (`make check-proofs`, in CI). The old argument
+  missed a case: after a core reset in the cycle after a point write the
+  stores do differ, and the proof shows that the word is rewritten before
+  any sweep reads it. The proof covers the logic, not the macro: the mutant
+  writes a word in cycles where a sweep may read it, which the SRAM model
+  allows and the design never does (design review, V9).
