@@ -575,6 +575,13 @@ extracted, every pin of it stands at or below 0.897 ns (S10). The ECO of
 revision 2 repairs its new nets with 34% (``eco_repair_slew_margin``), a
 target of 0.66 ns on the slew view.
 
+Run E1 rebuilt release 1.1 and gave the same ratios (slew view 1.039 mean
+and 1.275 worst in the partition, 1.108 and 1.361 at the top). After the
+ECO the partition's worst pin stayed at 0.846 ns and the top's rose from
+0.897 to 0.900 ns, on a release net to which a new net of the ECO adds
+coupling; the repair holds the new nets alone and does not see it
+(``runs/e1_release.rst``, section 4).
+
 5.6 Repair passes and the setup margin at the top
 --------------------------------------------------
 

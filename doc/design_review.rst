@@ -343,7 +343,8 @@ change request after release 1.1 was signed off, and it is made as an ECO on
 that release's routed databases (integration notes, section 9). Its points,
 and two findings of the review of release 1.1, are listed below. E0 is the
 ECO's trial on a copy of S10's build (``runs/e0_eco_trial.rst``); E1 is the
-release run of 1.2.
+release run of 1.2 (``runs/e1_release.rst``), in which every row below was
+covered again.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +365,8 @@ release run of 1.2.
      - ``test=registers,seed=3`` of revision 2 in each volume (set in a
        sweep, not set between sweeps or by reads, held, read with the
        counts, cleared by the write and by ``rst_n``, kept over
-       ``reg_rst_n``), on the RTL in CI and on the ECO'd netlists in E0
+       ``reg_rst_n``), on the RTL in CI and on the ECO'd netlists in
+       sign-off's ``gatesim`` (E0 partition, E1 both levels)
    * - V2
      - A drop in the cycle of the clearing STATUS write is lost, so a run's
        totals can disagree with the sources' own counts by one.
@@ -387,8 +389,9 @@ release run of 1.2.
        sites, routes only the nets it touches, and stops on a moved or
        resized cell; ``[frozen]`` holds placement, pins, pin order and
        outline against release 1.1.
-     - ``frozen`` of both ECO configurations in E0, with their targets on
-       cells added, removed, resized and moved and nets routed again
+     - ``frozen`` of both ECO configurations in E1 (partition in E0 too),
+       with their targets on cells added, removed, resized and moved and
+       nets routed again
    * - V5
      - New nets of the patch run between clusters up to 740 um apart and
        could break the slew limit, or load the release's nets and paths
@@ -401,14 +404,14 @@ release run of 1.2.
        leaf with room under the fanout limit of 8.
      - ``electrical``, ``slack`` and ``clocks`` of both ECO configurations,
        flat timing over the ECO'd levels with the table flags' clock
-       arrival and hold at the fast corner (E0)
+       arrival and hold at the fast corner (E1: +0.298 ns)
    * - V6
      - A new flip-flop outside the chains leaves it untested.
      - medium
      - The table flag joins the shortest chain of each partition, ahead of
        that chain's nearest flip-flop (four chains of 1,157).
      - scan shift through every chain of both ECO'd netlists, floorplan check
-       with the scan link limit on the ECO'd databases (E0)
+       with the scan link limit on the ECO'd databases (E1)
    * - V7
      - The patch is hand-written against the release's flip-flops and can
        differ from the revised RTL (E0's first attempt read the access state's
@@ -419,7 +422,8 @@ release run of 1.2.
        ``equiv`` compares each ECO'd netlist with the synthesis of the patched
        RTL and ``rtl`` with the patched RTL, and the bench runs on the ECO'd
        netlists in gate-level simulation.
-     - ``equiv``, ``rtl`` and ``gatesim`` of both ECO configurations (E0)
+     - ``equiv``, ``rtl`` and ``gatesim`` of both ECO configurations (E1;
+       the partition's first attempt in E0 failed ``equiv``)
    * - V8
      - The slew repairs keep 26% of the limit in hand on the strength of the
        slew view's worst ratio to extraction read once by hand on S7
@@ -430,7 +434,8 @@ release run of 1.2.
        top, above the 1.22 on which 26% rests, so the margin is derived
        again as 34% and the ECO repairs its new nets with it; release 1.1
        is frozen with 26% (constraints, section 5.5).
-     - S10's build, read again; every release run from E1
+     - S10's build, read again; ``make rc-correlation`` in E1 (the same
+       ratios)
    * - V9
      - The point store's write enable stuck at 1 was argued equivalent
        without a test or proof. A core reset right after a point write does
@@ -444,3 +449,16 @@ release run of 1.2.
      - ``scripts/proofs/run_point_write_enable.sh``, a k-induction proof on
        the decoder and sequencer with one tracked address, with three covers
        and a bad case without the write index reset that must fail (CI)
+   * - V10
+     - A new net of the ECO routed beside a release net adds coupling that
+       the ECO's repair, which holds the new nets alone, does not see. In
+       E1 the top's worst slew went from 0.897 to 0.900 ns on a release pin
+       (``place8052/A``) whose wires are unchanged, with 1.4 fF more coupling
+       from ``eco_rev2_tapped_7``.
+     - low
+     - None in release 1.2: the pin is under the 1.0 ns limit and over the
+       0.9 ns aim by 0.3 ps. A next change should read the slew of the
+       release nets beside its new routes on the ECO's extraction before it
+       is signed off (README, open items).
+     - ``electrical`` of ``nishio_fm-eco`` (E1), and the coupling of the net
+       in sign-off's extractions of release 1.1 and of the ECO in E1

@@ -477,6 +477,28 @@ each net (new, pins changed, or moved by the router). ``make signoff`` signs
 off release 1.1, then builds and signs off the ECO; ``make handoff-eco``
 writes the views of release 1.2 to ``build/eco/handoff/``.
 
+In run E1 (``runs/e1_release.rst``) the stage gave the figures below, and
+``frozen`` found no cell of release 1.1 moved, removed or resized and the
+pins, pin order and outline kept at both levels.
+
+==============================  ====================  ====================
+Figure (E1)                     Partition             Top
+==============================  ====================  ====================
+cells added (stage)             70                    34
+  of which tap buffers          16                    19
+  of which repair, diodes       9, 0                  1, 4
+nets routed again (stage)       166                   95
+  new, pins changed, router     70, 52, 44            30, 20, 45
+antenna rounds                  0                     1
+stage time at 8 threads         391 s                 518 s
+setup, hold (fast) after        +0.250, +0.083 ns     +0.161, +0.094 ns
+worst slew after                0.846 ns              0.900 ns
+==============================  ====================  ====================
+
+The partition lost 15 ps of setup on a scan-out path through the load of
+one tap buffer, and the top's worst slew rose 3 ps on a release net beside
+which a new net was routed; both are diagnosed in the run's record.
+
 9.2 Hand-off views of revision 2
 --------------------------------
 
@@ -501,12 +523,21 @@ as the old next state combined with new terms needs no net names. Inputs
 are read from flip-flop outputs, never from combinational nets, whose names
 and functions the synthesis of release 1.1 does not keep. The stage needs
 free sites near the logic it changes: the partition stood at 58%
-utilization.
+utilization. A one-hot state is bound by the bit that synthesis gives each
+state (the partition's first attempt read the wrong one, which ``equiv``
+found). The stage holds its new nets to the slew view, but a new route also
+adds coupling to the release nets beside it (E1: 3 ps of slew on one top
+pin): read those nets' slew on the ECO's extraction too. The tap buffers
+add a load to each release net that they read, which costs that net's
+paths a little setup (E1: 15 ps on the partition's ``scan_out[2]``), so
+the slack through each tapped net is worth reading before the route.
 
 10 Open items
 =============
 
-The design is signed off: in release 1.1 (run S10) both levels give
-``SIGNOFF PASS``, and every check of the project's own passes. Release 1.0 (run S5) had left the top's slew at the slow
+The design is signed off: in release 1.2 (run E1) release 1.1 and its ECO
+give ``SIGNOFF PASS`` at both levels, with ``frozen`` passing in both ECO
+configurations, and every check of the project's own passes on both
+layouts. Release 1.1 (run S10) gave ``SIGNOFF PASS`` at both levels. Release 1.0 (run S5) had left the top's slew at the slow
 corner open, 13 pins up to 1.298 ns; in release 1.1 the worst pin is at
 0.897 ns. The weaknesses that remain are listed in the README.

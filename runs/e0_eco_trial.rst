@@ -39,11 +39,13 @@ Stage time                          about 3 min                  about 4 min
 
 No cell of release 1.1 was moved, removed or resized at either level; the
 stage stops on any of them. In the partition the table flag took the
-register leaf ``clknet_leaf_61``, which drove five registers, the
+register leaf ``clknet_leaf_61`` (four registers on it with the flag), the
 reset from the buffer net with most room, and a place in the scan chain of
 ``u_result_mux/result_data[5]``, which made the chains of 1,156, 1,157,
 1,157 and 1,157 flip-flops four chains of 1,157. The worst slew of a
-changed net was 0.666 ns on the placement estimate after the repair. The
+changed net was 0.666 ns on the placement estimate after the repair, 6 ps
+over the aim of 0.660 ns that the 34% margin gives; the route is judged by
+sign-off's extraction. The
 partition's LEF abstract written from the ECO'd database was the same file
 as release 1.1's; its timing views differ slightly.
 

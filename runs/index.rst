@@ -550,3 +550,44 @@ cell area without macros.
      - not run (0 routing markers)
      - not read
      - ``e0_eco_trial.rst``
+   * - E1
+     - volume_matcher, release 1.1 rebuilt
+     - GDS, sign-off (PASS), the same figures as S10
+     - +0.265
+     - 0
+     - +0.083 (fast)
+     - not read
+     - 0
+     - 564,879
+     - ``e1_release.rst``
+   * - E1
+     - nishio_fm, release 1.1 rebuilt
+     - GDS, sign-off (PASS), flat timing (PASS), every own check passes
+     - +0.161
+     - 0
+     - +0.094 (fast)
+     - not read
+     - 0
+     - 269,939
+     - ``e1_release.rst``
+   * - E1
+     - volume_matcher, ECO of revision 2, release 1.2
+     - ECO stage, GDS, sign-off (PASS, ``frozen`` passing)
+     - +0.250
+     - 0
+     - +0.083 (fast)
+     - not read
+     - 0
+     - 565,650
+     - ``e1_release.rst``
+   * - E1
+     - nishio_fm, ECO of revision 2, release 1.2
+     - ECO stage, GDS, sign-off (PASS, ``frozen`` passing), flat timing
+       (PASS), every own check passes
+     - +0.161
+     - 0
+     - +0.094 (fast)
+     - not read
+     - 0
+     - 270,268
+     - ``e1_release.rst``

@@ -13,6 +13,20 @@ nishio_fm,setup_slack_ns,0.161336
 nishio_fm,synth_cells,8844
 nishio_fm,timed_endpoints,10754
 nishio_fm,wire_length_um,1.40945e+06
+nishio_fm-eco,bench_event_cycles,2048
+nishio_fm-eco,cell_area_um2,270268
+nishio_fm-eco,core_area_um2,1.34574e+07
+nishio_fm-eco,die_area_um2,1.34771e+07
+nishio_fm-eco,excepted_endpoints,1208
+nishio_fm-eco,exceptions,10
+nishio_fm-eco,hold_slack_ns,0.09436
+nishio_fm-eco,max_delays_ns,8.695
+nishio_fm-eco,period_ns,8.695
+nishio_fm-eco,power_mw,113.09
+nishio_fm-eco,setup_slack_ns,0.161044
+nishio_fm-eco,synth_cells,8844
+nishio_fm-eco,timed_endpoints,10754
+nishio_fm-eco,wire_length_um,1.41626e+06
 volume_matcher,bench_event_cycles,2048
 volume_matcher,cell_area_um2,564879
 volume_matcher,core_area_um2,2.00861e+06
@@ -26,3 +40,16 @@ volume_matcher,setup_slack_ns,0.265317
 volume_matcher,synth_cells,26688
 volume_matcher,timed_endpoints,21212
 volume_matcher,wire_length_um,1.48551e+06
+volume_matcher-eco,bench_event_cycles,2048
+volume_matcher-eco,cell_area_um2,565650
+volume_matcher-eco,core_area_um2,2.00861e+06
+volume_matcher-eco,die_area_um2,2.033e+06
+volume_matcher-eco,excepted_endpoints,0
+volume_matcher-eco,exceptions,4
+volume_matcher-eco,hold_slack_ns,0.082595
+volume_matcher-eco,period_ns,8.695
+volume_matcher-eco,power_mw,26.748
+volume_matcher-eco,setup_slack_ns,0.249528
+volume_matcher-eco,synth_cells,26559
+volume_matcher-eco,timed_endpoints,21218
+volume_matcher-eco,wire_length_um,1.49728e+06

@@ -10,7 +10,64 @@ in two levels: the top `nishio_fm`, an L with its north-east quarter notched
 for the flash finder, and the partition `volume_matcher`, placed four times,
 each with four SRAM macros.
 
-![Whole chip, run S10 (release 1.1): the four partitions (blue) with their SRAMs (dark blue), the top's own cells (orange) and the 40 um channels](runs/pictures/nishio_fm_chip.png)
+![Whole chip, run E1 (release 1.2, the ECO'd layouts): the four partitions (blue) with their SRAMs (dark blue), the top's own cells (orange) and the 40 um channels](runs/pictures/nishio_fm_chip.png)
+
+## Release 1.2
+
+Release 1.2 is revision 2 of the register view (interface document, section
+8; specification, section 10), made as an ECO on release 1.1's routed
+databases. It is built from commit bd021f1 by run E1: one uninterrupted
+`make signoff NUM_CORES=8` in a fresh clone with an empty build folder at
+the start of a session, which builds and signs off release 1.1 and then
+makes and signs off the ECO, followed by `make handoff` and
+`make handoff-eco` (`runs/e1_release.rst`). **All four configurations are
+signed off**: `SIGNOFF PASS` for the partition and the top of release 1.1,
+and for `volume_matcher-eco` and `nishio_fm-eco` with `frozen` passing,
+with `signoff/pending` empty; every check of the project's own passes on
+both the release 1.1 and the ECO'd layouts.
+
+Revision 2 differs from revision 1 in the register view alone:
+
+- STATUS bit 31 is a sticky table flag, set when a visibility table write of
+  that volume takes effect while a sweep runs, and cleared with the counts
+  by the STATUS write and by `rst_n`. It is a flip-flop on the free-running
+  clock, not behind `u_status_gate`, whose enable is a path of the closed
+  layout (specification, section 10).
+- A drop in the cycle of the clearing STATUS write is counted as the first
+  of the new period.
+- The ID register reads 0x4E464D02.
+
+How it was made: the RTL, model, cases, bench and test plan of revision 2
+are the patch `eco/rev2.patch`, which `make` applies to a copy in
+`build/eco/rev2/`; the committed RTL and scripts stay those of release 1.1,
+and `make` rebuilds its databases unchanged (E1 wrote the same sign-off
+record and the same five pictures as S10). The ECO stage
+(`flow/scripts/eco_functional.tcl`, integration notes section 9) starts
+from each level's `6_final.odb`, adds the patch logic in free sites with
+every release cell locked, reads far or full nets through tap buffers,
+repairs the new nets alone on the slew view with a 34% margin, clocks the
+table flag from a register leaf with room under the fanout limit of 8,
+puts it into the shortest scan chain, and routes only the nets that it
+touches. The partition's change is made once and reaches all four copies;
+the top is signed off on the partition's LEF and timing views written again
+from the ECO'd database.
+
+The ECO's targets were set from the patch's own size before the ECO was
+run (`signoff/<level>_eco.toml`); the figures are `frozen`'s in E1:
+
+| Figure | Partition target | Partition E1 | Top target | Top E1 |
+|---|---|---|---|---|
+| Cells added | <= 80 | 70 (44 patch, 1 flip-flop, 16 taps, 9 repair) | <= 36 | 30 (10 patch, 19 taps, 1 repair; 4 antenna diodes more, which `frozen` does not count) |
+| Cells removed, resized, moved | 0 | 0, 0, 0 | 0 | 0, 0, 0 |
+| Nets routed again | <= 250 | 165 | <= 100 | 95 |
+| Placement, pins, pin order, outline | kept | kept | kept | kept |
+
+The ECO moved the partition's setup from +0.265 to +0.250 ns, by the load of
+one tap buffer on the decoder's `input_kind[1]`, a scan chain's tail that
+drives `scan_out[2]`, and the top's worst slew from 0.897 to 0.900 ns, on a
+release net beside which a new net was routed (1.4 fF of coupling). Sign-off
+and flat timing figures that moved are diagnosed in `runs/e1_release.rst`,
+section 4; the rest stayed within 2 ps of S10's.
 
 ## Release 1.1
 
@@ -46,30 +103,33 @@ to 1.298 ns.
 
 ## Targets and results
 
-The figures below are sign-off's, with extracted parasitics, from run S10,
-unless the source says otherwise. The RTL is frozen at 6cf12f1, with one
-later change in the register bridge (815d5b0, specification section 9).
+The figures below are release 1.2's: sign-off's, with extracted
+parasitics, on the ECO'd layouts of run E1, unless the source says
+otherwise. Release 1.1's figures (S10, repeated exactly by E1) are in
+`runs/s10_release.rst` and beside E1's in `runs/e1_release.rst`. The RTL is
+frozen at 6cf12f1, with one later change in the register bridge (815d5b0,
+specification section 9); revision 2 is the patch `eco/rev2.patch` on it.
 
-| Target | Limit | Measured in S10 | Source |
+| Target | Limit | Measured in E1 (release 1.2) | Source |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, aged, OCV | 8.695 ns, WNS >= 0 | partition +0.265 ns; top +0.161 ns; flat +0.163 ns | S10 |
-| Hold at the fast and typical corners | >= 0 | partition +0.083 ns (fast), +0.122 ns (typical); top +0.094 ns (fast), +0.187 ns (typical); flat +0.083 ns (fast) | S10 |
-| Sustained rate (`bench_event_cycles`) | <= 2,070 cycles | 2,048 cycles | S10, bench |
-| Partition cells (planned 16,500, ceiling 33,000) | | 26,688 synthesized, 32,596 placed | S10 |
-| Top cells of its own (planned 12,000, ceiling 24,000) | | 8,844 synthesized, 13,709 placed, with its channel repeaters | S10 |
+| Core clock at slow, 1.08 V, 125 C, aged, OCV | 8.695 ns, WNS >= 0 | partition +0.250 ns; top +0.161 ns; flat +0.165 ns | E1 |
+| Hold at the fast and typical corners | >= 0 | partition +0.083 ns (fast), +0.122 ns (typical); top +0.094 ns (fast), +0.187 ns (typical); flat +0.083 ns (fast) | E1 |
+| Sustained rate (`bench_event_cycles`) | <= 2,070 cycles | 2,048 cycles | E1, bench of revision 2 |
+| Partition cells (planned 16,500, ceiling 33,000) | | 26,559 synthesized from the patched RTL, 32,666 placed | E1 |
+| Top cells of its own (planned 12,000, ceiling 24,000) | | 8,844 synthesized, 13,743 placed, with its channel repeaters | E1 |
 | Likelihood lanes | 2, 4 or 8 | 2 (score written 25 cycles after the read) | specification 4.4 |
-| Partition outline | 1.6:1 at 52% | 1,804.80 x 1,126.44 um, 1.6022, fixed in the settings | floorplan check, S10 |
-| Top outline | L, channels of at most 40 um | 5,494.40 x 2,452.88 um, notch from (2,747.20, 1,226.44), channels 40.00 um | floorplan check, S10 |
-| Line and branch coverage | >= 90% | partition 99.8% lines, 99.2% branches; top 99.9% lines, 99.4% branches | S10 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100%, top 96.7% and 85% | S10 |
-| Clock skew and insertion over both levels | 0.6 ns, 5.1 ns | spread 0.476 ns and latest arrival 3.873 ns at slow; 0.266 and 2.258 ns at typical; 0.169 and 1.512 ns at fast | flat timing, S10 |
-| Clock transition at every clock-tree pin | 0.5 ns | 0.280 ns at slow, 37,816 pins | flat timing, S10 |
-| Slew and capacitance | 1.0 ns, Liberty | partition 0.846 ns at slow; top 0.897 ns at slow, 0.598 ns at typical | S10 |
-| Static IR drop | 1% per level | partition 0.028%; top 0.226% | S10 |
-| DRC, LVS, antennas | clean | both levels clean; the top's route needed two antenna rounds, the partition's one | S10 |
-| TopMetal2 spacing (TM2.bR) | 5 um | passes | S10 |
-| Clock trunks on Metal4/Metal5 at double width and spacing | every trunk segment | partition 699 trunk nets in 4,069 segments, top 296 in 2,401, all on Metal4/Metal5 at double width, nearest other net 0.435 um against 0.42 um | trunk audit, S10 |
-| Full scan | every flip-flop on a chain | 20 chains, 20,833 flip-flops, shifted through both final netlists; longest scan link 385 um at the top, 343 um in the partition, against 450 um | scan shift and floorplan check, S10 |
+| Partition outline | 1.6:1 at 52% | 1,804.80 x 1,126.44 um, 1.6022, kept by the ECO (`frozen`) | floorplan check, E1 |
+| Top outline | L, channels of at most 40 um | 5,494.40 x 2,452.88 um, notch from (2,747.20, 1,226.44), channels 40.00 um, kept by the ECO | floorplan check, E1 |
+| Line and branch coverage | >= 90% | partition 99.8% lines, 99.2% branches; top 99.9% lines, 99.4% branches | E1, bench of revision 2 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100%, top 96.7% and 85% | E1 |
+| Clock skew and insertion over both levels | 0.6 ns, 5.1 ns | spread 0.477 ns and latest arrival 3.875 ns at slow; 0.268 and 2.259 ns at typical; 0.169 and 1.514 ns at fast | flat timing, E1 |
+| Clock transition at every clock-tree pin | 0.5 ns | 0.280 ns at slow, 37,820 pins | flat timing, E1 |
+| Slew and capacitance | 1.0 ns, Liberty | partition 0.846 ns at slow; top 0.900 ns at slow, 0.598 ns at typical | E1 |
+| Static IR drop | 1% per level | partition 0.028%; top 0.226% | E1 |
+| DRC, LVS, antennas | clean | both levels clean; release 1.1's route needed two antenna rounds at the top and one in the partition, the ECO's route one at the top and none in the partition | E1 |
+| TopMetal2 spacing (TM2.bR) | 5 um | passes | E1 |
+| Clock trunks on Metal4/Metal5 at double width and spacing | every trunk segment | partition 699 trunk nets in 4,069 segments, top 296 in 2,401, all on Metal4/Metal5 at double width, nearest other net 0.435 um against 0.42 um | trunk audit, E1 |
+| Full scan | every flip-flop on a chain | 20 chains, 20,837 flip-flops, shifted through both ECO'd netlists; longest scan link 385 um at the top, 343 um in the partition, against 450 um | scan shift and floorplan check, E1 |
 
 ## Layout
 
@@ -92,8 +152,15 @@ later change in the register bridge (815d5b0, specification section 9).
   link limit, the hand-off checks and GDS merge (`handoff/`), the wire RC fit
   and the estimate-against-extraction report (`rc_correlation/`) and the pin
   map of the integration notes.
-- `signoff/` the sign-off configuration of each level, the locked limits and
-  the pending list; `designs/` the design descriptions that it reads.
+- `eco/` the ECO of revision 2: the patch of RTL, model, cases, bench and
+  test plan, the patch logic of each level, its bindings to the release's
+  flip-flops and the design descriptions of revision 2; the stage is
+  `flow/scripts/eco_functional.tcl`, with `scripts/eco/patch_cells.py`.
+- `scripts/proofs/` the proof that the point store's write enable stuck at 1
+  changes no word that a sweep reads, with its bad case in `tests/cases/proofs/`.
+- `signoff/` the sign-off configuration of each level and of each level's
+  ECO (`<level>_eco.toml`), the locked limits and the pending list;
+  `designs/` the design descriptions that they read.
 - `runs/` the table and records of runs, the sign-off record
   (`signoff.csv`) and layout pictures.
 
@@ -140,9 +207,11 @@ empty HOME.
 ```
 make signoff NUM_CORES=8
 make handoff NUM_CORES=8
+make handoff-eco NUM_CORES=8
 ```
 
-`make signoff` builds both levels to GDS: the partition first, then its
+`make signoff` builds and signs off release 1.1, then release 1.2 on it.
+For release 1.1 it builds both levels to GDS: the partition first, then its
 timing views one corner a session, then the top. Every estimate of the flow
 takes its wire and via RC from `flow/<level>/wire_rc.tcl`, fitted to
 sign-off's extraction (`doc/constraints.rst`, section 5.5): the slew repairs
@@ -169,10 +238,25 @@ runs, and the target fails at the end if any of them failed. Static IR drop
 is judged by the sign-off command against the locked 1% of each level, so
 the project has no check of its own for it. Each stage's wall time goes to
 `build/LEVEL/logs/stage_times.txt` and each check's to
-`build/signoff/logs/wall_time.txt`. Run S10 took 1 h 26 min at 8 threads. The
-sign-off command gives a miss that stands in `signoff/pending` as
-`SIGNOFF OPEN` without failing the target, and only `SIGNOFF PASS` at both
-levels signs the design off.
+`build/signoff/logs/wall_time.txt`.
+
+It then applies `eco/rev2.patch` to a copy in `build/eco/rev2/`, runs the
+ECO stage on both levels' final databases into `build/eco/<level>/`
+(integration notes, section 9), writes the partition's final database,
+GDS, LEF and timing views again from its ECO'd database, makes the top's
+ECO on them, and runs `signoff run --record` on `signoff/<level>_eco.toml`
+at both levels, whose `[frozen]` table holds placement, pins, pin order and
+outline against release 1.1's final database and whose goals are the ECO's
+targets. The own checks run again on the ECO'd layouts: flat timing, which
+reports each new table flag's clock arrival, setup and hold by name, the
+floorplan check, the scan shift through every chain of both ECO'd
+netlists, the reset check on the patched RTL, TopMetal2 spacing and the
+trunk audit. Run E1 took 4 h 47 min at 8 threads (3 h 0 min for release
+1.1 and 1 h 46 min for the ECO) on a machine whose stages took twice as
+long as those of S10 (1 h 26 min for release 1.1 alone). The sign-off
+command gives a miss that stands in `signoff/pending` as `SIGNOFF OPEN`
+without failing the target, and only `SIGNOFF PASS` signs a configuration
+off.
 
 `make handoff` writes the views of both levels into `build/handoff/` with a
 manifest (GDS, LEF, Liberty at three corners, netlists with and without
@@ -185,16 +269,36 @@ Section 8 of `doc/integration.rst` lists each view and how it was checked. It to
 
 ## Open items
 
-`signoff/pending` is empty: release 1.1 has no miss at either level
-(`SIGNOFF PASS` at both levels in S10). Weaknesses seen and left:
+`signoff/pending` is empty: neither release 1.1 nor release 1.2 has a miss
+at either level (`SIGNOFF PASS` for all four configurations in E1).
+Weaknesses seen and left:
 
-- The flow's slew view is 9% under extraction on the top's own routes (run
-  S7, worst ratio 1.365), not the 5% aimed at, and the 26% slew margin
-  rests on a worst ratio of 1.21; with 1.365 a net repaired to 0.74 ns
-  would extract at 1.01 ns. Every pin of S10 stays at or below 0.897 ns, so
-  the aim of 0.9 ns holds with 3 ps to spare, not by proof
-  (`doc/constraints.rst`, section 5.5).
-- The top's route needs two antenna rounds (48 and 4 nets in S10), within
+- The flow's slew view is 11% under extraction on the top's own routes
+  (S10 and E1: mean 1.108, worst 1.361), not the 5% aimed at. Release 1.1
+  was routed with a slew margin of 26%, which rests on a worst ratio of
+  1.22; with 1.361 a net repaired to 0.74 ns would extract at 1.01 ns. The
+  margin is now derived as 34% from the slew view that every release run
+  reports, and the ECO repairs its new nets with it, but release 1.1's
+  nets, frozen, keep 26%. Every pin stays under the limit by measurement,
+  not by proof (`doc/constraints.rst`, section 5.5).
+- The top's worst slew is 0.900 ns in release 1.2 (0.8973 ns in 1.1), over
+  the aim of 0.9 ns by 0.3 ps and under the 1.0 ns limit. The pin
+  (`place8052/A`) is a release 1.1 pin with unchanged wires; the ECO routed a
+  new net (`eco_rev2_tapped_7`) beside it, which adds 1.4 fF of coupling.
+  The ECO stage holds its new nets to the slew view but does not check what
+  their routes add to neighbouring release nets (`runs/e1_release.rst`,
+  section 4).
+- The ECO's stage list and `frozen` differ: the top's four antenna
+  diodes are not counted as cells added by `frozen` (30 against the
+  stage's 34), and the partition's nets routed again are 165 against the
+  stage's 166, a difference not traced.
+- The partition's worst slew of a changed net after the ECO's repair was
+  0.666 ns on the slew view, 6 ps over the 0.660 ns that the 34% margin
+  aims at; extracted, no pin of the partition is over 0.846 ns.
+- `flow/scripts/eco_functional.tcl` repeats about 17 lines of the detailed
+  route and antenna loop of `flow/scripts/eco.tcl`, a script of frozen
+  release 1.1 that the ECO may not change.
+- The top's route needs two antenna rounds (48 and 4 nets in S10 and E1), within
   the two aimed at but with none to spare, and the first check's violations
   lie on nets into and out of the partitions, not on the repeater runs that
   the `sg13g2_buf_8` repeaters fixed.
@@ -207,13 +311,14 @@ Section 8 of `doc/integration.rst` lists each view and how it was checked. It to
 - The global route's stage report gives the worst slew at register clock
   pins from a subset of the pins: in S7 it read 0.087 ns while one register
   clock pin stood at 0.243 ns on the same estimate (`runs/s7_release.rst`).
-- The top's sign-off reads a clock skew of 0.474 ns with the partitions as
-  timing models. Flat timing over both netlists gives the chip's figure
-  (spread 0.476 ns).
-- The top's static IR drop (0.226%) peaks at the junction of the L,
-  (2,056, 1,168) um in S10, the point furthest from the TopMetal2 feeds at
+- The top's sign-off reads a clock skew of 0.476 ns (release 1.2) with the
+  partitions as timing models. Flat timing over both netlists gives the
+  chip's figure (spread 0.477 ns).
+- The top's static IR drop (0.226% in S10 and E1) peaks at the junction of
+  the L, (2,056, 1,168) um in S10, the point furthest from the TopMetal2 feeds at
   the die's west and east edges, where the partitions' currents meet.
-- The partition is 26,688 cells at synthesis against the plan's 16,500, at
+- The partition is 26,688 cells at synthesis (26,559 from the patched RTL of
+  revision 2) against the plan's 16,500, at
   the smallest accepted lane count, and the whole chip about 144,000 placed
   cells against the plan's 78,000. The outlines follow from these sizes.
 - Mutants that survive the bench are argued equivalent: the flash index at
@@ -223,7 +328,9 @@ Section 8 of `doc/integration.rst` lists each view and how it was checked. It to
   a sweep runs), and the register bridge's request synchronizer first stage
   without reset (the request then reaches the core one `clk` cycle earlier
   after a core reset, a latency that the interface does not fix). S10's top
-  run left 22, 94, 99 and 113 of these, and its partition run 29. The point
+  run and both of E1's (release 1.1 and the ECO, on the patched RTL) left
+  22, 94, 99 and 113 of these, and the partition runs left 29, the point
+  store's write enable below. The point
   store's write enable stuck at 1, argued equivalent in release 1.1, is now
   proved so at the ports: `scripts/proofs/run_point_write_enable.sh` proves
   by k-induction on the decoder and sequencer, with one tracked address,
