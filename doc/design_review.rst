@@ -454,7 +454,8 @@ covered again.
        the ECO's repair, which holds the new nets alone, does not see. In
        E1 the top's worst slew went from 0.897 to 0.900 ns on a release pin
        (``place8052/A``) whose wires are unchanged, with 1.4 fF more coupling
-       from ``eco_rev2_tapped_7``.
+       from ``eco_rev2_tapped_7``, and the top's reset net ``net7947`` gained
+       3.0 fF, which cost a shift-mode recovery path 12 ps of 2.15 ns.
      - low
      - None in release 1.2: the pin is under the 1.0 ns limit and over the
        0.9 ns aim by 0.3 ps. A next change should read the slew of the

@@ -193,23 +193,52 @@ Figures that moved, and why:
   bit) was routed beside it and adds 1.40 fF of coupling in sign-off's
   extraction (0.221 to 0.222 pF in all). The limit is 1.0 ns; the aim of
   0.9 ns in constraints, section 5.5, is missed by 0.3 ps.
-- Flat setup rose 2 ps and the spread and latest arrival 1 to 2 ps, from the
-  four flags on existing leaves and the loads of the taps.
+- Partition setup at the fast and typical corners and in shift mode (6,
+  16 and 6 ps): the same ``scan_out[2]`` path, or a port path moved by the
+  new reference pin above.
+- Flat setup in shift mode at the slow corner, +2.153 to +2.141 ns, and the
+  top's sign-off in shift mode, +2.154 to +2.150 ns: recovery paths from
+  ``rst_n`` through the top's reset buffers. The top's reset net ``net7947``
+  (``place7948`` to 15 loads, ``place7947`` among them) gained 3.0 fF in
+  sign-off's extraction, 1.1 fF of it coupling to the new nets
+  ``eco_rev2_n24`` and ``eco_rev2_tapped_12`` routed beside it, and
+  ``place7947`` came out 11 ps later. It is the coupling of V10 (design
+  review) again, on a path with 2.1 ns in hand.
+- Flat setup in the functional mode rose 2 ps and the spread and latest
+  arrival 1 to 2 ps, from the four flags on existing leaves and the loads
+  of the taps.
 
-Every other figure is within 1 ps of S10's, or equal.
+Every other figure is within 2 ps of S10's, or equal.
 
 5 Hand-off
 ==========
 
-See section 7 for ``make handoff`` of release 1.1 and ``make handoff-eco``
-of release 1.2 in the same clone.
+``make handoff`` (release 1.1, ``build/handoff/``) took 6 min 11 s and
+``make handoff-eco`` (release 1.2, ``build/eco/handoff/``) 7 min 25 s, both
+passing every check: the GDS check, the netlist comparison with the netlists
+that sign-off's gate-level simulation ran (12 of 12 bench runs passed on each
+ECO'd netlist), the grade check and both trunk audits. The manifests name
+bd021f1 with three changed files, the sign-off record and the two pictures
+that the ECO's sign-off wrote into ``runs/``. The partition's LEF abstract of
+release 1.2 is the same file as release 1.1's, since the ECO keeps pins and
+outline, and the top was routed and signed off on it.
+
+.. code-block:: text
+
+   check_gds: 356 cells in nishio_fm, top included, each defined once and none doubled
+   nishio_fm                                  1        1     446368  5494.64 x 2453.51 ok
+   volume_matcher                             4        4     278981  1804.80 x 1126.44 ok
+   RM_IHPSG13_1P_512x64_c2_bm_bist            8        8       6019  784.48 x 191.56 ok
+   RM_IHPSG13_2P_512x32_c2_bm_bist            8        8       7719  685.49 x 220.00 ok
+   compare_netlist: gatesim pass, 12 of 12 runs on .../eco/signoff/nishio_fm/layout/final.v passed
+   compare_netlist: PASS
 
 6 Wall time
 ===========
 
 E1 ran on a replaced machine whose stages took about twice S10's time
 (partition route 1,177 s against 573 s), with nothing else running but a
-CI run of 19 min in its first 20 minutes.
+CI run of 19 min in its first 20 minutes and another during the hand-off.
 
 =================================================  ==========
 Target (E1)                                        Wall time
@@ -226,6 +255,7 @@ ECO stage, partition and top                       391 s and 518 s
 ``signoff-nishio_fm`` (ECO)                        2,466 s
 ``flat-timing`` (ECO)                              369 s
 ``make signoff`` in all                            4 h 46 min 45 s
+``make handoff``, ``make handoff-eco``             6 min 11 s, 7 min 25 s
 =================================================  ==========
 
 7 Not run or unchecked

@@ -65,9 +65,10 @@ run (`signoff/<level>_eco.toml`); the figures are `frozen`'s in E1:
 The ECO moved the partition's setup from +0.265 to +0.250 ns, by the load of
 one tap buffer on the decoder's `input_kind[1]`, a scan chain's tail that
 drives `scan_out[2]`, and the top's worst slew from 0.897 to 0.900 ns, on a
-release net beside which a new net was routed (1.4 fF of coupling). Sign-off
-and flat timing figures that moved are diagnosed in `runs/e1_release.rst`,
-section 4; the rest stayed within 2 ps of S10's.
+release net beside which a new net was routed (1.4 fF of coupling); the same
+coupling on the top's reset net cost a shift-mode recovery path 12 ps of
+its 2.15 ns. Every sign-off and flat timing figure that moved by more than
+2 ps is diagnosed in `runs/e1_release.rst`, section 4.
 
 ## Release 1.1
 
@@ -198,9 +199,11 @@ nothing, macro legality, unconnected supplies); runs the floorplan check
 `signoff run --early` on the placed partition and on the synthesized top;
 and shifts a pattern through every chain of the placed partition (which must
 also fail on the broken chains that `tests/cases/scan_shift/` makes). The
-reset check prints its bad cases as expected failures. It took 9 min 6 s on
-a clean clone of 1730249 (release 1.1's records), through `.ci/run` with an
-empty HOME.
+reset check prints its bad cases as expected failures. It took 19 min 14 s
+on a clean clone of a18ffd9 (release 1.2's records), through `.ci/run` with
+an empty HOME, while the hand-off of run E1 used 8 threads beside it (9 min
+6 s for release 1.1's CI, without the proof and the revision 2 bench, on
+the machine of S10).
 
 ## Release run and hand-off
 
@@ -264,8 +267,10 @@ supply pins, SPEF at both RC corners, SDC of both modes, timing reports, the
 grade set-up with its check and the trunk audit). The GDS check fails on a
 doubled or twice defined cell, and the netlists are compared with those that
 sign-off's gate-level simulation ran; both are seen to fail on bad cases.
-Section 8 of `doc/integration.rst` lists each view and how it was checked. It took
-3 min 44 s after S10.
+Section 8 of `doc/integration.rst` lists each view and how it was checked.
+`make handoff-eco` writes the same views of release 1.2 from the ECO'd
+databases into `build/eco/handoff/` (integration notes, section 9.2). After
+E1 they took 6 min 11 s and 7 min 25 s, every check passing.
 
 ## Open items
 
@@ -286,8 +291,9 @@ Weaknesses seen and left:
   (`place8052/A`) is a release 1.1 pin with unchanged wires; the ECO routed a
   new net (`eco_rev2_tapped_7`) beside it, which adds 1.4 fF of coupling.
   The ECO stage holds its new nets to the slew view but does not check what
-  their routes add to neighbouring release nets (`runs/e1_release.rst`,
-  section 4).
+  their routes add to neighbouring release nets; the same coupling on the
+  top's reset net cost a shift-mode recovery path 12 ps (`runs/e1_release.rst`,
+  section 4; design review, V10).
 - The ECO's stage list and `frozen` differ: the top's four antenna
   diodes are not counted as cells added by `frozen` (30 against the
   stage's 34), and the partition's nets routed again are 165 against the
