@@ -199,11 +199,13 @@ nothing, macro legality, unconnected supplies); runs the floorplan check
 `signoff run --early` on the placed partition and on the synthesized top;
 and shifts a pattern through every chain of the placed partition (which must
 also fail on the broken chains that `tests/cases/scan_shift/` makes). The
-reset check prints its bad cases as expected failures. It took 19 min 14 s
-on a clean clone of a18ffd9 (release 1.2's records), through `.ci/run` with
-an empty HOME, while the hand-off of run E1 used 8 threads beside it (9 min
-6 s for release 1.1's CI, without the proof and the revision 2 bench, on
-the machine of S10).
+reset check prints its bad cases as expected failures. Through `.ci/run`
+with an empty HOME it took 19 min 14 s on a clean clone of a18ffd9, while
+the hand-off of run E1 used 8 threads beside it, and 21 min 47 s on a clean
+clone of 6b17433 (release 1.2's records) alone; the spread between the two
+was not looked into. Release 1.1's CI, without the proof and the revision 2
+bench, took 9 min 6 s on the machine of S10, whose flow stages ran about
+twice as fast as this machine's.
 
 ## Release run and hand-off
 
