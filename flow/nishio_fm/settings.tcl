@@ -117,8 +117,8 @@ set cts_cluster_size     8
 set cts_max_fanout       8
 set cts_cluster_diameter 50
 set cts_buffer_distance  100
-# A register that the tree builder hangs on a branch net gets a leaf buffer
-# of its own (flow/scripts/cts.tcl), so that every branch is a trunk.
+# A register that the tree builder hangs on a trunk gets a leaf buffer of its
+# own (flow/scripts/cts.tcl), so that every trunk drives clock cells only.
 set cts_branch_leaf_buffer sg13g2_buf_8
 
 # The core clock enters at the junction of the L, beside its sinks, and gets

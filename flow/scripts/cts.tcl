@@ -4,6 +4,7 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(GRADE_DIR)/grade.tcl
+source $::env(FLOW_SCRIPTS)/clock_trunks.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_trunk_layers
@@ -256,8 +257,7 @@ foreach inst [$block getInsts] {
 # Clock gate outputs
 # ------------------------------------------------------------------------------
 
-# The router calls a clock net a leaf when it reaches a register clock pin, so
-# the same test picks the gate outputs here and the trunks below.
+# Register clock pins on each net, counted for the gate outputs
 proc register_clock_nets {} {
   set nets {}
   foreach pin [all_registers -clock_pins] {
@@ -378,57 +378,37 @@ if { [info exists partition_master] } {
 # ------------------------------------------------------------------------------
 
 # The tree builder can hang a register straight on a branch net that also
-# drives the next level's buffers. Such a net counts as a leaf, so it gets no
-# trunk rule and runs on the signal layers. In run S7 the buffer of one such
-# branch stood in the match channel 750 um north of its loads, since the spot
-# they asked for lies under a partition, and it drove three leaf buffers and
-# one register of the match buffer at the fence's west end over about
-# 1,000 um: 0.29 ns at the register at slow and 0.21 ns at typical, against
-# sign-off's 0.15 ns. The registers of such a net get a leaf buffer of their
-# own beside them, so that the branch is a trunk and each register is a leaf
-# like its neighbours.
-if { [info exists cts_branch_leaf_buffer] } {
-  set register_pins [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-      dict lappend register_pins [$iterm getNet] $pin
-    }
+# drives the next level's buffers. In run S7 the buffer of one such branch
+# stood in the match channel 750 um north of its loads, since the spot they
+# asked for lies under a partition, and it drove three leaf buffers and one
+# register of the match buffer at the fence's west end over about 1,000 um:
+# 0.29 ns at the register at slow and 0.21 ns at typical, against sign-off's
+# 0.15 ns. The registers of every trunk (clock_trunks.tcl) get a leaf buffer
+# of their own beside them, so that each register is a leaf like its
+# neighbours and every trunk drives clock cells only.
+set registers_on_trunks [clock_trunks::registers_on_trunks $block]
+set branch_leaves 0
+dict for {net pins} $registers_on_trunks {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + double($pin_x) / $dbu}]
+    set y [expr {$y + double($pin_y) / $dbu}]
   }
-  set branch_leaves 0
-  dict for {net pins} $register_pins {
-    set branch 0
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      foreach output [[$iterm getInst] getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] != "NULL"
-             && [[$output getNet] getSigType] == "CLOCK" } {
-          set branch 1
-        }
-      }
-    }
-    if { !$branch } {
-      continue
-    }
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-      set x [expr {$x + double($pin_x) / $dbu}]
-      set y [expr {$y + double($pin_y) / $dbu}]
-    }
-    set x [expr {$x / [llength $pins]}]
-    set y [expr {$y / [llength $pins]}]
-    insert_buffer -buffer_cell $cts_branch_leaf_buffer -load_pins $pins \
-      -location [list $x $y] -buffer_name clock_branch_leaf_$branch_leaves
-    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-    utl::report [format "%d registers on branch %s get a leaf buffer at (%.0f, %.0f) um" \
-      [llength $pins] [$net getName] $x $y]
-    incr branch_leaves
-  }
-  utl::report "$branch_leaves branch nets with registers given leaf buffers"
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  insert_buffer -buffer_cell $cts_branch_leaf_buffer -load_pins $pins \
+    -location [list $x $y] -buffer_name clock_branch_leaf_$branch_leaves
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  utl::report [format "%d registers on branch %s get a leaf buffer at (%.0f, %.0f) um" \
+    [llength $pins] [$net getName] $x $y]
+  incr branch_leaves
+}
+utl::report "$branch_leaves branch nets with registers given leaf buffers"
+set left [dict size [clock_trunks::registers_on_trunks $block]]
+if { $left > 0 } {
+  utl::error FLW 220 "$left trunks still drive registers after the leaf buffers"
 }
 
 estimate_parasitics -placement
@@ -471,18 +451,13 @@ if { $violations > 0 } {
 # Trunk rule
 # ------------------------------------------------------------------------------
 
-# A trunk is a clock net that reaches no register clock pin, as the router
-# decides for its clock layers, so the rule and the layers cover the same nets.
-set leaf_sinks [register_clock_nets]
+# Every trunk takes the rule. No trunk reaches a register clock pin (above),
+# so the router, which calls a clock net a leaf when it reaches one, puts the
+# same nets on the clock layers.
 set trunks 0
-foreach db_net [$block getNets] {
-  if { [$db_net getSigType] != "CLOCK" } {
-    continue
-  }
-  if { ![dict exists $leaf_sinks $db_net] } {
-    assign_ndr -ndr $grade_clock_trunk_rule -net [$db_net getName]
-    incr trunks
-  }
+foreach db_net [clock_trunks::nets $block] {
+  assign_ndr -ndr $grade_clock_trunk_rule -net [$db_net getName]
+  incr trunks
 }
 utl::report "$trunks clock trunk nets on $grade_clock_trunk_rule"
 

@@ -2,23 +2,11 @@
 # trunk_route.tcl : clock trunks routed alone and held
 # ==============================================================================
 
-# A trunk is a clock net that reaches no register clock pin, the same test
-# that gave the trunks their rule in the clock tree stage.
+source $::env(FLOW_SCRIPTS)/clock_trunks.tcl
+
+# The trunks by the test that gave them their rule in the clock tree stage
 proc trunk_nets {} {
-  set leaf_nets {}
-  foreach pin [all_registers -clock_pins] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if { $net != "NULL" } {
-      dict set leaf_nets $net 1
-    }
-  }
-  set trunks {}
-  foreach net [$::block getNets] {
-    if { [$net getSigType] == "CLOCK" && ![dict exists $leaf_nets $net] } {
-      lappend trunks $net
-    }
-  }
-  return $trunks
+  return [clock_trunks::nets $::block]
 }
 
 proc special_count {} {

@@ -98,6 +98,10 @@ set cts_cluster_diameter 50
 # 0.27 ns off the latest register at global route (run C8).
 set cts_buffer_distance  200
 
+# A register that the tree builder hangs on a trunk gets a leaf buffer of its
+# own (flow/scripts/cts.tcl), so that every trunk drives clock cells only.
+set cts_branch_leaf_buffer sg13g2_buf_8
+
 # The root wire from the pin cluster to the middle of the sinks gets a buffer
 # just inside the pin and repeaters at this spacing. The tree builder skips a
 # net that one of its own buffer cells drives, so the root wire takes a cell

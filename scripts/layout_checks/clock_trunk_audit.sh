@@ -19,7 +19,7 @@ mkdir -p "$(dirname "$2")"
 STAGE_INPUT=$1 REPORT=$2 LIB_FILES=$3 \
   openroad -no_init -threads ${NUM_CORES:-4} -exit "$here/clock_trunk_audit.tcl" > "$log" 2>&1
 status=$?
-grep -E '^(clock_trunk_audit|  |problem|no rule|no wire|narrow|lower run|stub over|off trunk|rule below|spacing below)' "$log"
+grep -E '^(clock_trunk_audit|  |problem|no rule|no wire|narrow|lower run|stub over|off trunk|rule below|spacing below|register on)' "$log"
 last=$(grep '^clock_trunk_audit: \(PASS\|FAIL\)' "$log" | tail -1)
 if [ $status -ne 0 ] || [ "$last" != "clock_trunk_audit: PASS" ]; then
   if [ -z "$last" ]; then

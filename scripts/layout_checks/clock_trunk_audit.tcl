@@ -82,8 +82,12 @@ puts "clock_trunk_audit: trunk layers $trunk_layer_names, width at least twice t
 # Trunk nets
 # ------------------------------------------------------------------------------
 
-# A trunk is a clock net that reaches no register clock pin, the same test
-# that gave the trunks their rule in the clock tree stage.
+# A trunk is a clock net that drives a buffer, inverter or clock gate input,
+# whether or not it also reaches a register clock pin: the one test of
+# flow/scripts/clock_trunks.tcl, by which the clock tree stage gave the trunks
+# their rule and the route stage routed them. The flow keeps every register
+# off the trunks, so a register clock pin on a trunk is a fault of its own.
+source [file join [file dirname [file normalize [info script]]] .. .. flow scripts clock_trunks.tcl]
 set register_pins [all_registers -clock_pins]
 if { [llength $register_pins] == 0 } {
   stop_with_error "no register clock pins, so the Liberty files do not match the design"
@@ -92,23 +96,34 @@ set leaf_nets {}
 foreach pin $register_pins {
   set net [[sta::sta_to_db_pin $pin] getNet]
   if { $net != "NULL" } {
-    dict set leaf_nets $net 1
+    dict incr leaf_nets $net
   }
 }
 
+# Each violation is {kind net length_dbu width_dbu layer x y}.
+set violations {}
 set trunks {}
 set clock_nets 0
+set leaves 0
+set other_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
     continue
   }
   incr clock_nets
-  if { ![dict exists $leaf_nets $net] } {
+  if { [clock_trunks::is_trunk $net] } {
     lappend trunks $net
+    if { [dict exists $leaf_nets $net] } {
+      lappend violations [list "register on trunk" [$net getName] 0 0 - 0 0]
+    }
+  } elseif { [dict exists $leaf_nets $net] } {
+    incr leaves
+  } else {
+    lappend other_nets [$net getName]
   }
 }
-puts "clock_trunk_audit: $clock_nets clock nets, [dict size $leaf_nets] leaf nets,\
-  [llength $trunks] trunk nets"
+puts "clock_trunk_audit: $clock_nets clock nets, $leaves leaf nets,\
+  [llength $trunks] trunk nets, [llength $other_nets] others (no register and no clock cell)"
 if { [llength $trunks] == 0 } {
   stop_with_error "no trunk nets to audit"
 }
@@ -177,8 +192,6 @@ proc join_nodes { a b } {
   }
 }
 
-# Each violation is {kind net length_dbu width_dbu layer x y}.
-set violations {}
 set layer_length [dict create]
 set stub_count 0
 set longest_stub 0
@@ -663,6 +676,11 @@ puts $stream ""
 puts $stream [format "%-60s %-7s %-22s %-22s %7s %8s  %-4s  %s" net layer from to width spacing result nearest]
 foreach row $segment_rows {
   puts $stream $row
+}
+puts $stream ""
+puts $stream "Clock nets that reach no register and drive no clock cell: [llength $other_nets]"
+foreach name $other_nets {
+  puts $stream "  $name"
 }
 puts $stream ""
 foreach fault $rule_faults {

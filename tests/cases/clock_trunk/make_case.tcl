@@ -6,7 +6,7 @@
 set case   $::env(CASE)
 set output $::env(OUTPUT)
 set cases  {good metal3 narrow no_rule no_wire long_stub detour single_spacing
-  neighbour_single neighbour_double strap_single}
+  neighbour_single neighbour_double strap_single branch_register}
 if { [lsearch -exact $cases $case] < 0 } {
   puts "make_case: unknown case $case, one of $cases"
   exit 1
@@ -22,15 +22,22 @@ read_lef $kit_lef/sg13g2_stdcell.lef
 
 file mkdir [file dirname $output]
 set netlist [file rootname $output].v
+# In the case branch_register a second register hangs on the trunk itself,
+# as the tree builder can hang one on a branch that also drives the next
+# level's buffers.
+set branch_register {}
+if { $case == "branch_register" } {
+  set branch_register "\n  sg13g2_dfrbpq_1 branch_register (.CLK(trunk));"
+}
 set stream [open $netlist w]
-puts $stream {module clock_trunk_case (clk);
+puts $stream "module clock_trunk_case (clk);
   input clk;
   wire trunk;
   wire leaf;
   sg13g2_buf_8 root_buffer (.A(clk), .X(trunk));
   sg13g2_buf_8 leaf_buffer (.A(trunk), .X(leaf));
-  sg13g2_dfrbpq_1 register (.CLK(leaf));
-endmodule}
+  sg13g2_dfrbpq_1 register (.CLK(leaf));$branch_register
+endmodule"
 close $stream
 read_verilog $netlist
 link_design clock_trunk_case
@@ -48,8 +55,11 @@ proc dbu { value } {
 # Placement
 # ------------------------------------------------------------------------------
 
-foreach { name x } { root_buffer 19.2 leaf_buffer 69.12 register 90.24 } {
+foreach { name x } { root_buffer 19.2 leaf_buffer 69.12 register 90.24 branch_register 45.12 } {
   set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    continue
+  }
   $inst setOrient R0
   $inst setLocation [dbu $x] [dbu 3.78]
   $inst setPlacementStatus PLACED
@@ -113,9 +123,22 @@ proc new_path { encoder layer_name use_rule } {
 }
 
 proc route { net_name points use_rule } {
+  route_branches $net_name [list $points] $use_rule
+}
+
+# A net with branches takes one route per branch, each starting at a point of
+# an earlier one.
+proc route_branches { net_name branches use_rule } {
   set wire [odb::dbWire_create [$::block findNet $net_name]]
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
+  foreach points $branches {
+    encode_points $encoder $points $use_rule
+  }
+  $encoder end
+}
+
+proc encode_points { encoder points use_rule } {
   lassign [lindex $points 0] layer x y
   foreach point [lrange $points 1 end] {
     lassign $point next_layer next_x next_y
@@ -137,7 +160,6 @@ proc route { net_name points use_rule } {
     }
     lassign $point layer x y
   }
-  $encoder end
 }
 
 # ------------------------------------------------------------------------------
@@ -146,7 +168,8 @@ proc route { net_name points use_rule } {
 
 # Pins: port on Metal3 at x 0 to 0.4, root buffer A at x 19.77 to 20.71 and
 # X at 21.4 to 25.15, leaf buffer A at 69.69 to 70.63 and X at 71.32 to 75.07,
-# register CLK at 96.69 to 97.23, all about y 5.46.
+# register CLK at 96.69 to 97.23 and branch register CLK at 51.57 to 52.11,
+# all about y 5.46.
 set port_route {
   {Metal3 0.2 5.46} {Metal3 1.2 5.46} {Metal4 1.2 5.46} {Metal4 1.2 12.0}
   {Metal5 1.2 12.0} {Metal5 20.2 12.0} {Metal4 20.2 12.0} {Metal4 20.2 5.46}
@@ -188,7 +211,17 @@ switch $case {
 }
 
 route clk $port_route 1
-if { $case != "no_wire" } {
+if { $case == "branch_register" } {
+  # The branch runs on Metal3 at the minimum width, without the rule, from
+  # the root buffer past the branch register to the leaf buffer, as a net
+  # that the flow took for a leaf was routed.
+  route_branches trunk {
+    {{Metal1 23.0 5.46} {Metal2 23.0 5.46} {Metal2 23.0 7.14} {Metal3 23.0 7.14}
+     {Metal3 51.8 7.14} {Metal3 70.2 7.14} {Metal2 70.2 7.14} {Metal2 70.2 5.46}
+     {Metal1 70.2 5.46}}
+    {{Metal3 51.8 7.14} {Metal2 51.8 7.14} {Metal2 51.8 5.46} {Metal1 51.8 5.46}}
+  } 0
+} elseif { $case != "no_wire" } {
   route trunk $trunk_route $trunk_rule
 }
 route leaf $leaf_route 0
@@ -212,7 +245,7 @@ if { $case == "strap_single" } {
 }
 
 [$block findNet clk] setNonDefaultRule $rule
-if { $case != "no_rule" } {
+if { $case ni {no_rule branch_register} } {
   [$block findNet trunk] setNonDefaultRule $rule
 }
 

@@ -12,7 +12,7 @@ mkdir -p "$out"
 out=$(cd "$out" && pwd)
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-#       case       outcome  reason the audit must give
+#       case       outcome  reasons the audit must give, with ';' between them
 cases="good       PASS     -
        metal3     FAIL     lower run from pin to pin
        narrow     FAIL     narrow
@@ -23,7 +23,8 @@ cases="good       PASS     -
        single_spacing FAIL  rule below double
        neighbour_single FAIL spacing below double
        neighbour_double PASS -
-       strap_single FAIL    spacing below double"
+       strap_single FAIL    spacing below double
+       branch_register FAIL register on trunk;lower run from pin to pin;no rule"
 
 wrong=0
 while read -r case expected reason; do
@@ -35,7 +36,14 @@ while read -r case expected reason; do
   result=$(tail -1 "$out/$case.out")
   got=PASS
   [ $status -eq 0 ] || got=FAIL
-  if [ "$got" != "$expected" ] || { [ "$reason" != "-" ] && [[ "$result" != *"$reason"* ]]; }; then
+  missing=""
+  if [ "$reason" != "-" ]; then
+    IFS=';' read -r -a wanted <<< "$reason"
+    for one in "${wanted[@]}"; do
+      [[ "$result" == *"$one"* ]] || missing="$missing [$one]"
+    done
+  fi
+  if [ "$got" != "$expected" ] || [ -n "$missing" ]; then
     printf '%-16s expected %-4s  %s  WRONG\n' $case $expected "$result"
     wrong=$((wrong + 1))
   else
