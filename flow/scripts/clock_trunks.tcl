@@ -5,7 +5,9 @@
 # A trunk is a clock net that drives the input of a buffer, an inverter or a
 # clock gate, whether or not it also reaches a register clock pin. A clock
 # gate is told by its Liberty model: a clock pin that is no register's clock
-# pin. An SRAM's clock pin and, at the top, a partition's clock port are
+# pin. Such a cell counts only as a stage of the tree, whose output drives a
+# net: the tree builder's dummy loads (clkload*), buffers and inverters with
+# their outputs open that trim a leaf's load, leave the leaf a leaf. An SRAM's clock pin and, at the top, a partition's clock port are
 # register clock pins, so the net into them is a leaf. The clock tree stage
 # gives the trunks their rule, the route stage routes them alone, and the
 # trunk audit checks them, all by this one test. It needs the Liberty models
@@ -40,7 +42,30 @@ proc clock_trunks::trunk_pins { master } {
   return $pins
 }
 
-# 1 for a clock net that drives a buffer, inverter or clock gate input
+# 1 for an instance whose output drives a net with a load or a port
+proc clock_trunks::drives_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# 1 for a clock net that drives a buffer, inverter or clock gate input of a
+# stage of the tree
 proc clock_trunks::is_trunk { net } {
   if { [$net getSigType] != "CLOCK" } {
     return 0
@@ -49,7 +74,9 @@ proc clock_trunks::is_trunk { net } {
     if { ![$iterm isInputSignal] } {
       continue
     }
-    if { [dict exists [trunk_pins [[$iterm getInst] getMaster]] [[$iterm getMTerm] getName]] } {
+    set inst [$iterm getInst]
+    if { [dict exists [trunk_pins [$inst getMaster]] [[$iterm getMTerm] getName]]
+         && [drives_net $inst] } {
       return 1
     }
   }

@@ -6,7 +6,7 @@
 set case   $::env(CASE)
 set output $::env(OUTPUT)
 set cases  {good metal3 narrow no_rule no_wire long_stub detour single_spacing
-  neighbour_single neighbour_double strap_single branch_register}
+  neighbour_single neighbour_double strap_single branch_register dummy_load}
 if { [lsearch -exact $cases $case] < 0 } {
   puts "make_case: unknown case $case, one of $cases"
   exit 1
@@ -24,10 +24,14 @@ file mkdir [file dirname $output]
 set netlist [file rootname $output].v
 # In the case branch_register a second register hangs on the trunk itself,
 # as the tree builder can hang one on a branch that also drives the next
-# level's buffers.
+# level's buffers. In the case dummy_load the leaf also drives an inverter
+# with its output open, as the tree builder's dummy loads do, which leaves it
+# a leaf.
 set branch_register {}
 if { $case == "branch_register" } {
   set branch_register "\n  sg13g2_dfrbpq_1 branch_register (.CLK(trunk));"
+} elseif { $case == "dummy_load" } {
+  set branch_register "\n  sg13g2_inv_1 dummy_load (.A(leaf));"
 }
 set stream [open $netlist w]
 puts $stream "module clock_trunk_case (clk);
@@ -55,7 +59,7 @@ proc dbu { value } {
 # Placement
 # ------------------------------------------------------------------------------
 
-foreach { name x } { root_buffer 19.2 leaf_buffer 69.12 register 90.24 branch_register 45.12 } {
+foreach { name x } { root_buffer 19.2 leaf_buffer 69.12 register 90.24 branch_register 45.12 dummy_load 84.0 } {
   set inst [$block findInst $name]
   if { $inst == "NULL" } {
     continue

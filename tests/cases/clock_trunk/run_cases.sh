@@ -24,7 +24,8 @@ cases="good       PASS     -
        neighbour_single FAIL spacing below double
        neighbour_double PASS -
        strap_single FAIL    spacing below double
-       branch_register FAIL register on trunk;lower run from pin to pin;no rule"
+       branch_register FAIL register on trunk;lower run from pin to pin;no rule
+       dummy_load PASS      -"
 
 wrong=0
 while read -r case expected reason; do
