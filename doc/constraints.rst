@@ -412,9 +412,17 @@ one level to the rule. ``make LEVEL=<level> clock-trunk-audit`` runs it on
 the level's final database, and ``make check-clock-trunks`` on both levels.
 The report goes to ``build/layout_checks/<level>/clock_trunk_audit.rpt``.
 
-A trunk is a clock net that reaches no register clock pin, which is the
-same test that gives a net the rule in the clock tree stage. A net that
-reaches one is a leaf and is not audited. Every routed segment of a trunk
+A trunk is a clock net that drives the input of a buffer, an inverter or a
+clock gate that is a stage of the tree, whether or not it also reaches a
+register clock pin (``flow/scripts/clock_trunks.tcl``). A clock gate is a
+cell with a clock pin that is no register's clock pin in its Liberty model,
+and a stage is a cell whose output drives a net, so the tree builder's dummy
+loads, whose outputs are open, leave a leaf a leaf. The clock tree stage
+gives the rule, the route stage routes the trunks alone, and the audit
+checks them, all by this one test. The clock tree stage gives every register
+on a trunk a leaf buffer of its own and stops if one is left, so a register
+clock pin on a trunk fails the audit. A clock net that is neither trunk nor
+leaf is counted and listed in the report. Every routed segment of a trunk
 on Metal4 or Metal5 is a trunk segment. A segment is a straight piece of
 wire as the detailed router writes it, between two points of a path, so it
 ends at a bend, a via or a branch. The router gave each segment the rule's
@@ -467,18 +475,19 @@ nearest     the net, unconnected pin or obstruction of that shape
 The console gives the length on each layer, the stub and spacing figures,
 the ten longest faults and one line of counts by kind. The faults that fail
 a net are listed below with the case in ``tests/cases/clock_trunk/`` that
-must give each. ``make check-layout-cases`` runs the cases and compares the
-reason in the last line.
+must give each. ``make check-layout-cases`` runs the cases and looks for
+each reason of a case in the last line.
 
 ==========================  =============================================  ==============================
 Fault                       Meaning                                        Case
 ==========================  =============================================  ==============================
-no rule                     the trunk carries no non-default rule          no_rule
+register on trunk           a register clock pin on the trunk              branch_register
+no rule                     the trunk carries no non-default rule          no_rule, branch_register
 rule below double           its rule is narrower or closer than double     single_spacing
 no wire                     the trunk is not routed                        no_wire
 narrow                      a segment below twice the minimum width        narrow
 off trunk layers            a segment above Metal5                         none
-lower run from pin to pin   a run below Metal4 joins two pins              metal3
+lower run from pin to pin   a run below Metal4 joins two pins              metal3, branch_register
 lower run away from pins    a run below Metal4 reaches no pin              detour
 stub over limit             a stub longer than one row                     long_stub
 spacing below double        another net closer than 0.42 um to a segment   neighbour_single, strap_single
@@ -486,8 +495,13 @@ spacing below double        another net closer than 0.42 um to a segment   neigh
 
 In ``neighbour_single`` a signal wire runs beside the trunk's Metal5
 segment at 0.21 um, and in ``strap_single`` a ground strap of the grid does.
-The case ``good`` and the case ``neighbour_double``, with the signal wire at
-exactly 0.42 um, must pass, and a missing database must fail.
+In ``branch_register`` the trunk drives the leaf buffer and a register and
+runs on Metal3 at the minimum width without the rule, and the audit must
+give all three of its faults; the audit of release 1.2, which took a trunk
+to be a clock net reaching no register, passed it. The case ``good``, the
+case ``neighbour_double``, with the signal wire at exactly 0.42 um, and the
+case ``dummy_load``, whose leaf also drives an inverter with its output
+open, must pass, and a missing database must fail.
 
 5.5 Wire RC of the estimates
 ----------------------------
