@@ -204,9 +204,9 @@ Reset              Minimum low time                    Domain
 =================  ==================================  ==================================
 
 At power-up both resets are held low for at least their minimum after both
-clocks run, and may be released in either order. A port takes its first
-transfer in the first cycle after its domain leaves reset, two edges of its
-clock after the reset rises. Software then writes the drift constants and
+clocks run, and may be released in either order. A stream port takes its
+first transfer at the fourth ``clk`` edge after ``rst_n`` rises. Software
+then writes the drift constants and
 the light yield, which ``rst_n`` clears, and loads the visibility tables,
 which keep their content through ``rst_n`` alone. After a register port
 reset the host lowers ``reg_req`` before its next request. The effect of

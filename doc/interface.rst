@@ -46,11 +46,13 @@ Reset              Minimum low time    Effect
 A domain is in reset from the second edge of its clock after its reset input
 falls until the second edge after it rises. In that time none of its ports
 accepts a transfer: ``pt_ready`` and ``fl_ready`` are 0 and ``mr_valid`` is 0
-for ``rst_n``, and ``reg_ack`` is 0 for ``reg_rst_n``. A port accepts its first
-transfer in the first cycle after its domain leaves reset. A register request
-raised in the first ``reg_clk`` cycle after that completes normally. A request
-that is pending while ``rst_n`` alone is low completes after the core leaves
-reset.
+for ``rst_n``, and ``reg_ack`` is 0 for ``reg_rst_n``. Each stream ready rises
+at the first clock edge after its domain leaves reset, so a stream port
+accepts its first transfer in the second cycle after it leaves reset. A
+register request raised in the first ``reg_clk`` cycle after its domain leaves
+reset completes normally. A request that is pending while ``rst_n`` alone is
+low completes after the core leaves reset. After ``rst_n`` both sources start
+with a new event in every volume. An event cut by the reset is not resumed.
 
 A request that is still held when ``reg_rst_n`` ends is ignored until the host
 lowers ``reg_req``, because it may have been acknowledged before the reset.
@@ -60,14 +62,15 @@ raises the next request, as the four-phase handshake requires anyway.
 A core reset during a register access restarts that access once the core side
 leaves reset, unless its completion had already reached the ``reg_clk`` side,
 so ``reg_ack`` always rises. A write may then take effect twice, which is
-harmless because every register write stores the same value again. Once
+harmless: a register write stores the same value again, and a repeated
+STATUS clear loses no drop made after the reset. Once
 ``reg_ack`` has risen the access is over for the core side, so a core reset
 after it never repeats the access, even while the host still holds
 ``reg_req``. A write to a register that the core reset clears (DRIFT_SCALE,
 DRIFT_BASE, LIGHT_YIELD) is therefore lost if it was acknowledged before the
 reset, and software rewrites those registers after every core reset. The
-bridge's margins assume the stated clocks: four ``clk`` periods are shorter
-than one ``reg_clk`` period.
+register port is specified with ``reg_clk`` at 40 ns and ``clk`` at
+8.695 ns, where the bounds of section 3 hold.
 
 
 3 Top-level ports
@@ -111,7 +114,8 @@ ready are both 1. A source must hold a word and its valid until it is taken.
 The register port is a four-phase handshake on ``reg_clk``. The host raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds
 them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is 1.
-The host then lowers ``reg_req``, and the bridge lowers ``reg_ack``. The host
+The host then lowers ``reg_req``, and the bridge lowers ``reg_ack`` within 3
+cycles of ``reg_clk``. The host
 raises the next request only after ``reg_ack`` has fallen. One access is
 outstanding at most. An access completes within 12 cycles of ``reg_clk`` and
 60 cycles of ``clk`` after ``reg_req`` rises, whatever the point, flash and
@@ -137,9 +141,10 @@ Bits       Field       Meaning
 =========  ==========  ===================================================
 
 A volume's point event is 0 to 256 points followed by one marker word. A point
-beyond the 256th is dropped, and so is a point whose cluster number is lower
-than that of the previous point kept in the event. Each dropped point is
-counted in the volume's status register (section 5.2).
+beyond the 256th kept point is dropped, and so is a point whose cluster
+number is lower than that of the previous point kept in the event. A point
+that is both is counted as beyond the 256th. Each dropped point is counted in
+the volume's status register (section 5.2).
 
 4.2 Flash beats
 ---------------
@@ -294,10 +299,11 @@ marker and bits 10:0 the drift offset, followed for a flash by six count words,
 the 192-bit count vector in 32-bit pieces from bit 0 upwards.
 
 A register access is one address word (kind 2: bit 31 is 1 for a write, bits
-11:0 the local address) and, for a write, one data word (kind 3). Local
-addresses 0x000 to 0x7FF are the visibility table, 0x800 is LIGHT_YIELD and
-0x801 is STATUS. The partition answers every access with one register
-response.
+30:12 are 0 and ignored, bits 11:0 the local address) and, for a write, one
+data word (kind 3). Local addresses 0x000 to 0x7FF are the visibility table,
+0x800 is LIGHT_YIELD and 0x801 is STATUS; 0x802 to 0xFFF read 0 and ignore
+writes. The partition answers every access with one register response at
+most 10 cycles after the access's last word.
 
 The top drives a write's data word in the cycle after its address word, and
 register words go ahead of waiting point and flash words. An access executes
@@ -305,7 +311,8 @@ two cycles after its last word is driven: the address word of a read, the
 data word of a write. A STATUS read returns the drops of the words driven
 before its address word. A clearing write clears the drops of the words
 driven before its data word, and the word driven in the cycle after the data
-word is the first of the new period.
+word is the first of the new period. A dropped flash counts at its header
+word.
 
 6.3 Outbound bus
 ----------------
@@ -333,6 +340,12 @@ table write during a sweep                 The access takes one point-read slot 
                                            them.
 table read during a sweep                  As for a write. The read returns the stored value, and the
                                            sweep loses one cycle.
+LIGHT_YIELD write during a sweep           The sweep uses the old yield up to one point read and the new
+                                           yield from the next. Scores of that event may mix them.
+DRIFT_SCALE or DRIFT_BASE write while      A header that arrives during the access takes the old or the
+flash headers arrive                       new value, and one that arrives after ``reg_ack`` rises the new
+                                           value. Once a header has taken the new value, no later header
+                                           takes the old one.
 register read while ``mr_ready`` is low    The read completes. Read data has its own path and never waits
                                            for match words.
 register access while buffers are full     The access completes. Register words have their own ready.
@@ -350,7 +363,8 @@ match words of different volumes           The order between volumes is free; wi
 point words of different volumes           Each volume keeps its own order. A word whose volume queue is
                                            full stalls the stream for every volume.
 ``rst_n`` in mid-transfer                  Section 2. Words in flight are lost, tables are kept, a
-                                           pending register access completes after the reset.
+                                           pending register access completes after the reset. Both
+                                           sources start a new event in every volume.
 ``reg_rst_n`` in mid-transfer              Section 2. The core side completes the access it holds, and
                                            the next access waits until the core side is idle.
 =========================================  ==============================================================

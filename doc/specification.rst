@@ -246,9 +246,12 @@ which that bubble reaches the table read.
 4.4 Latency budget
 ------------------
 
-A pair's score is written at most 25 cycles after its last point is read. The
-budget below counts from that read to the write of the later of the two score
-words.
+A pair's score must be written at most 25 cycles after its last point is
+read. The budget below counts from that read to the write of the later of
+the two score words. Run L1 measured the RTL at each lane count: the first
+three rows together take 9 cycles to the last accumulate's hand-off, and the
+later rows and the totals are its figures. The built 2 lanes therefore meet
+the limit with no cycle to spare.
 
 ======================================================  =======  =======  =======
 Step                                                    2 lanes  4 lanes  8 lanes
@@ -257,8 +260,9 @@ point read, capture, drift shift and voxel address      3        3        3
 table read, capture at the pins, fan-out register       3        3        3
 log sum, antilog, accumulate                            3        3        3
 likelihood (N photodetectors a lane, 5-stage pipeline)  12       8        6
-lane sum, code, write                                   3        3        3
-total, against 25                                       24       20       18
+lane sum, adder levels, code                            2        3        4
+upper score word written, then lower score word         2        2        2
+total, against 25                                       25       22       21
 ======================================================  =======  =======  =======
 
 5 Throughput

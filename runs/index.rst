@@ -591,3 +591,14 @@ cell area without macros.
      - 0
      - 270,268
      - ``e1_release.rst``
+   * - L1
+     - volume_matcher RTL at 2, 4 and 8 lanes
+     - bench runs with a probe of the score latency by stage (25, 22 and
+       21 cycles)
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - ``l1_score_latency.rst``

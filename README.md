@@ -118,7 +118,7 @@ specification section 9); revision 2 is the patch `eco/rev2.patch` on it.
 | Sustained rate (`bench_event_cycles`) | <= 2,070 cycles | 2,048 cycles | E1, bench of revision 2 |
 | Partition cells (planned 16,500, ceiling 33,000) | | 26,559 synthesized from the patched RTL, 32,666 placed | E1 |
 | Top cells of its own (planned 12,000, ceiling 24,000) | | 8,844 synthesized, 13,743 placed, with its channel repeaters | E1 |
-| Likelihood lanes | 2, 4 or 8 | 2 (score written 25 cycles after the read) | specification 4.4 |
+| Likelihood lanes | 2, 4 or 8 | 2 (score written 25 cycles after the read, the limit of 25) | specification 4.4, run L1 |
 | Partition outline | 1.6:1 at 52% | 1,804.80 x 1,126.44 um, 1.6022, kept by the ECO (`frozen`) | floorplan check, E1 |
 | Top outline | L, channels of at most 40 um | 5,494.40 x 2,452.88 um, notch from (2,747.20, 1,226.44), channels 40.00 um, kept by the ECO | floorplan check, E1 |
 | Line and branch coverage | >= 90% | partition 99.8% lines, 99.2% branches; top 99.9% lines, 99.4% branches | E1, bench of revision 2 |
