@@ -463,3 +463,44 @@ covered again.
        is signed off (README, open items).
      - ``electrical`` of ``nishio_fm-eco`` (E1), and the coupling of the net
        in sign-off's extractions of release 1.1 and of the ECO in E1
+
+7 Findings of release 1.2
+=========================
+
+The finding below came from a review of the clock trunk audit against the
+requirement that it stands for. S12 is the release run of 1.3
+(``runs/s12_release.rst``), which laid both levels out again with the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The flow and the trunk audit took a trunk to be a clock net that
+       reaches no register clock pin. A branch that also clocks a register
+       therefore got no rule, was routed with the signal nets on any layer
+       and was never audited, and the partition had no leaf buffer to keep
+       registers off branches. In the partition of releases 1.1 and 1.2 two
+       branches each drove an SRAM's clock pin beside padding buffers and
+       clock gates and ran 990 um on Metal2 and Metal3 without the rule,
+       and the audit passed (``clknet_leaf_26_net13054``,
+       ``clknet_leaf_30_net13054``, run A2).
+     - high
+     - One test in ``flow/scripts/clock_trunks.tcl``: a trunk is a clock net
+       that drives a buffer, inverter or clock gate that is a stage of the
+       tree (the tree builder's dummy loads do not count). The rule, the
+       trunk route and the audit use it. Both levels give the registers of a
+       trunk a leaf buffer, the clock tree stage stops if one is left, and
+       the audit fails a register on a trunk.
+     - audit cases ``branch_register`` (fails for the register, the missing
+       rule and the Metal3 run; release 1.2's audit passed it) and
+       ``dummy_load`` (passes) in CI; A2: the mended audit fails release
+       1.1's partition on the two nets; S12: leaf buffers for 2 branches in
+       the partition and 8 at the top, trunk audit PASS at both levels,
+       both levels and both ECO configurations signed off
+

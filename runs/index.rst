@@ -602,3 +602,14 @@ cell area without macros.
      - not run
      - not read
      - ``l1_score_latency.rst``
+   * - A2
+     - volume_matcher of release 1.1, rebuilt
+     - detailed route; the mended trunk audit fails it on 2 nets, the old
+       audit passes it
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - ``a2_trunk_definition.rst``
