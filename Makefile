@@ -223,7 +223,8 @@ endif
 
 .PHONY: signoff signoff-checks $(SIGNOFF_CHECKS)
 
-# Release 1.1 is built and signed off first, then the ECO on its databases.
+# The base layout of revision 1 is built and signed off first, then the ECO on
+# its databases.
 signoff:
 	@status=0; \
 	$(MAKE) signoff-checks || status=1; \
@@ -346,7 +347,7 @@ eco-source:
 	  mv $(ECO_SOURCE).stamp.new $(ECO_SOURCE).stamp && echo "eco-source: $(ECO_PATCH) applied in $(ECO_SOURCE)"; \
 	fi
 
-# Both levels of release 1.1 are routed first; the partition's ECO then gives
+# Both levels of the base layout are routed first; the partition's ECO then gives
 # the views on which the top's ECO is made and signed off.
 eco-build: eco-source gds-volume_matcher gds-nishio_fm
 	$(ECO_MAKE) synth-volume_matcher gds-volume_matcher abstract-volume_matcher

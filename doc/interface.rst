@@ -373,9 +373,9 @@ point words of different volumes           Each volume keeps its own order. A wo
 ===========
 
 The ID register gives the revision. Revision 1 is in releases 1.0 and 1.1,
-revision 2 in release 1.2, which was made as an ECO on the layout of release
-1.1. Revision 2 differs from revision 1 in three points, listed in the table
-below.
+revision 2 in releases 1.2 and 1.3, each made as an ECO on a routed layout
+of revision 1. Revision 2 differs from revision 1 in three points, listed in
+the table below.
 
 ==============================  ==================================  ==================================
 Point                           Revision 1                          Revision 2

@@ -423,7 +423,9 @@ partition is unchanged, and the top's outline stays as above.
 =============
 
 Revision 2 is a change of the register view after release 1.1 was signed
-off, made as an ECO on that release's routed layout (release 1.2). Its
+off, made as an ECO on a routed layout of revision 1 (release 1.2 on release
+1.1's, release 1.3 on a base layout built again with every clock trunk on
+its rule). Its
 reason and its register changes are given in section 8 of the interface
 document: STATUS bit 31 becomes a sticky table flag, a drop in the cycle of
 the clearing STATUS write is counted, and the ID reads 0x4E464D02. The

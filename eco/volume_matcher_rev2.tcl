@@ -13,7 +13,7 @@ set eco_slew_limit        1.0
 set eco_repair_slew_margin 34
 
 # ------------------------------------------------------------------------------
-# Patch inputs: the net on each pin of release 1.1
+# Patch inputs: the net on each pin of the base layout
 # ------------------------------------------------------------------------------
 
 proc decoder_flop { name } {

@@ -91,13 +91,13 @@ stage  = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties the top's scan_out low"
 
 # ----------------------------------------------------------------------------
-# ECO of revision 2 against the final database of release 1.1
+# ECO of revision 2 against the final database of the base layout (revision 1)
 # ----------------------------------------------------------------------------
 
 [frozen]
 start  = "build/nishio_fm/6_final.odb"
 keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "revision 2 is an ECO on the signed-off layout of release 1.1"
+reason = "revision 2 is an ECO on the signed-off base layout of revision 1"
 
 # Targets from the patch's own synthesis before the ECO was run: the ID
 # decode of the register bridge (10 cells), a tap buffer for each of its 20

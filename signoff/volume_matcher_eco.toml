@@ -109,13 +109,13 @@ stage  = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
-# ECO of revision 2 against the final database of release 1.1
+# ECO of revision 2 against the final database of the base layout (revision 1)
 # ----------------------------------------------------------------------------
 
 [frozen]
 start  = "build/volume_matcher/6_final.odb"
 keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "revision 2 is an ECO on the signed-off layout of release 1.1"
+reason = "revision 2 is an ECO on the signed-off base layout of revision 1"
 
 # Targets from the patch's own synthesis before the ECO was run: 44 cells,
 # the table flag, a tap buffer for each of the 24 input bits at most, and 11
