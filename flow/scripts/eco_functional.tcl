@@ -86,10 +86,13 @@ proc pin_of { inst_name pin_name } {
   return $iterm
 }
 
+# Antenna diodes are no loads for the fanout limit, as sign-off counts it:
+# the partition of S12 signs off with a net of 8 loads and 6 diodes.
 proc load_count { net } {
   set count 0
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal]
+         && [[[$iterm getInst] getMaster] getType] != "CORE_ANTENNACELL" } {
       incr count
     }
   }
