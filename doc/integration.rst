@@ -150,21 +150,21 @@ the partition's timing model and are estimates; the flat figures do not.
 ==========================================  =========  =========  =========  ==========
 Figure                                      slow       typical    fast       Run
 ==========================================  =========  =========  =========  ==========
-partition ``clk`` mean insertion            2.325 ns   1.371 ns   0.929 ns   S10
-partition ``clk`` skew                      0.203 ns                         S10
-top ``clk`` mean insertion (estimate)       3.305 ns   1.935 ns   1.305 ns   S10
-top ``reg_clk`` mean insertion              1.390 ns   0.826 ns   0.564 ns   S10
-``clk`` latest arrival, both levels         3.873 ns   2.258 ns   1.512 ns   S10 flat
-``clk`` spread, both levels                 0.476 ns   0.266 ns   0.169 ns   S10 flat
-``reg_clk`` spread                          0.080 ns   0.050 ns   0.027 ns   S10 flat
-worst clock transition, both levels         0.280 ns   0.196 ns   0.154 ns   S10 flat
+partition ``clk`` mean insertion            2.325 ns   1.371 ns   0.929 ns   S12
+partition ``clk`` skew                      0.209 ns                         S12
+top ``clk`` mean insertion (estimate)       3.344 ns   1.956 ns   1.318 ns   S12
+top ``reg_clk`` mean insertion              1.374 ns   0.816 ns   0.558 ns   S12
+``clk`` latest arrival, both levels         3.803 ns   2.241 ns   1.526 ns   S12 flat
+``clk`` spread, both levels                 0.417 ns   0.229 ns   0.162 ns   S12 flat
+``reg_clk`` spread                          0.064 ns   0.043 ns   0.025 ns   S12 flat
+worst clock transition, both levels         0.280 ns   0.161 ns   0.103 ns   S12 flat
 ==========================================  =========  =========  =========  ==========
 
 The limits are 0.6 ns of spread and 5.1 ns of insertion delay over both
 levels, and 0.5 ns of transition at every clock-tree pin, and every figure
-meets them. The SRAM clock pins are clocked 0.5 to 0.8 ns ahead of the mean
-of the flip-flops at the slow corner, which gives their read paths that
-time.
+meets them. The SRAM clock pins are clocked 0.41 to 0.73 ns ahead of the
+mean of the flip-flops at the slow corner (S12 flat: 24 pins at 2.579 to
+2.897 ns, mean 3.307 ns), which gives their read paths that time.
 
 5 Port budgets
 ==============

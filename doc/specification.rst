@@ -376,9 +376,9 @@ levels must stay within 0.6 ns and insertion delay within 5.1 ns.
 In the partition a buffer just inside the clock pin and repeaters every
 300 um carry the clock to the middle of the sinks, where the tree starts.
 The SRAM clock pins are taken off the delay chains that the tree builder
-adds to balance them, so the SRAMs are clocked 0.3 to 0.7 ns before the
-mean of the registers at the slow corner, which gives their read paths that
-time. At the top the partition pins leave the tree. The root wire ends at
+adds to balance them, so the SRAMs are clocked before the mean of the
+registers, which gives their read paths that time; the integration notes
+(section 4.2) give the measured advance. At the top the partition pins leave the tree. The root wire ends at
 the hub, and a repeated branch runs from there to each partition's pin.
 Pads bring the four branches to the slowest, and the top registers' tree to
 one partition latency after them, so that the registers of both levels

@@ -603,9 +603,9 @@ cell area without macros.
      - not read
      - ``l1_score_latency.rst``
    * - A2
-     - volume_matcher of release 1.1, rebuilt
-     - detailed route; the mended trunk audit fails it on 2 nets, the old
-       audit passes it
+     - both levels of release 1.1, rebuilt
+     - final databases; the mended trunk audit fails the partition on 2
+       nets (the old audit passes it) and passes the top
      - not read
      - not read
      - not read
