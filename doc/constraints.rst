@@ -596,6 +596,12 @@ ECO the partition's worst pin stayed at 0.846 ns and the top's rose from
 coupling; the repair holds the new nets alone and does not see it
 (``runs/e1_release.rst``, section 4).
 
+Run S12 laid the base out again with the clock trunk fix alone, so with
+26%: the slew view read 1.020 mean and 1.274 worst in the partition, 1.096
+and 1.364 at the top, and the worst pins came out at 0.860 ns in the
+partition and 0.914 ns at the top (``place9148/A``, a repeater wire of the
+repair), the latter over the 0.9 ns aim.
+
 5.6 Repair passes and the setup margin at the top
 --------------------------------------------------
 

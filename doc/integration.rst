@@ -15,13 +15,18 @@ of section 5. The ports and registers are specified in the interface
 document and the processing in the specification. Figures in these notes
 come from the release run named beside each table.
 
-These notes describe release 1.1 (commit 5ce8822, run S10). Against release
-1.0 (2c04d94, run S5) it closes the partition's outputs to the top's loads
-(constraints, section 3.3), takes the flow's wire RC from sign-off's
-extraction (section 5.5 there), changes the top's channel repeaters,
-placement and clock tree, assembles each GDS with every cell once and
-compares the hand-off netlists with sign-off's. The ports, pins and
-constraints are those of release 1.0.
+These notes describe the base layout of release 1.3 (revision 1, commit
+db0deb7, run S12), which lays release 1.1 out again with every clock trunk
+on its rule (design review K1), and the ECO of revision 2 on a base layout
+(section 9). Release 1.1 (5ce8822, run S10) had closed, against release
+1.0 (2c04d94, run S5), the partition's outputs to the top's loads
+(constraints, section 3.3), taken the flow's wire RC from sign-off's
+extraction (section 5.5 there), changed the top's channel repeaters,
+placement and clock tree, assembled each GDS with every cell once and
+compared the hand-off netlists with sign-off's. The ports, pins and
+constraints are those of release 1.0: the pin maps below, read from S10's
+final databases, are those that ``scripts/integration/pin_map.tcl`` reads
+from S12's.
 
 2 Outlines and pins
 ===================
@@ -116,8 +121,8 @@ Level               Grid                                   Supply pins
 The top joins each partition's TopMetal1 straps from its own TopMetal2
 straps. The requirement of 2% static IR drop per rail is shared between the
 levels, because their drops add: 1% for the partition from its TopMetal1
-pins and 1% for the top from its TopMetal2 pins. Run S10 gave 0.028% in the
-partition and 0.226% at the top, so a partition cell sees at most 0.26% of
+pins and 1% for the top from its TopMetal2 pins. Run S12 gave 0.028% in the
+partition and 0.309% at the top, so a partition cell sees at most 0.34% of
 the supply below nominal, against 2%. The top's drop peaks at the junction
 of the L, the point furthest from its feeds. Integration must hold its own
 drop at the top's TopMetal2 pins within what is left of its chip budget.
@@ -216,7 +221,9 @@ each reset alone is given in section 2 of the interface document.
 ======
 
 The design has 20 mux-D scan chains, 16 in the partitions (four each) and
-four in the top. The table below gives them as stitched in run S10.
+four in the top. The table below gives them as stitched in run S12 (the
+ECO of revision 2 adds the table flag to one chain of each partition,
+section 9.2).
 
 ===============  ==================  =================  ===========  ================
 Chains           Ports               Flip-flops each    Clock        Where
@@ -234,7 +241,7 @@ and passes each reset synchronizer's raw input, so shifted data never resets
 a level. In operation both are 0. The longest chain takes 1,157 shift cycles.
 No chain mixes ``clk`` and ``reg_clk``, and none ends on a synchronizer's
 first stage. The scan shift simulation of every chain through both final
-netlists passed in run S10.
+netlists passed in run S12.
 
 8 Hand-off views
 ================
@@ -355,21 +362,21 @@ source.
 The reports are timed in OpenSTA inside OpenROAD on the final routed
 databases with the hand-off SPEF. The top's figures rest on the partition's
 Liberty models and are estimates. The figures below come from the final
-databases of run S10, and each setup figure and each fast-corner hold figure
+databases of run S12, and each setup figure and each fast-corner hold figure
 equals the one that sign-off gave for the same mode and corner. The total negative slack
 is 0 in every report. Slack is in ns.
 
 ================  =====  ===================  ===========  ==========
 Level             Mode   Corner               Setup WNS    Hold WNS
 ================  =====  ===================  ===========  ==========
-volume_matcher    func   slow_1p08V_125C_eol  0.265        0.243
-volume_matcher    func   fast_1p32V_m40C      0.845        0.083
-volume_matcher    shift  slow_1p08V_125C_eol  33.287       0.243
-volume_matcher    shift  fast_1p32V_m40C      34.000       0.083
-nishio_fm         func   slow_1p08V_125C_eol  0.161 (est)  0.337 (est)
-nishio_fm         func   fast_1p32V_m40C      2.529 (est)  0.094 (est)
-nishio_fm         shift  slow_1p08V_125C_eol  2.154 (est)  0.337 (est)
-nishio_fm         shift  fast_1p32V_m40C      6.377 (est)  0.094 (est)
+volume_matcher    func   slow_1p08V_125C_eol  0.266        0.237
+volume_matcher    func   fast_1p32V_m40C      0.843        0.082
+volume_matcher    shift  slow_1p08V_125C_eol  33.235       0.237
+volume_matcher    shift  fast_1p32V_m40C      33.998       0.082
+nishio_fm         func   slow_1p08V_125C_eol  0.092 (est)  0.240 (est)
+nishio_fm         func   fast_1p32V_m40C      2.510 (est)  0.078 (est)
+nishio_fm         shift  slow_1p08V_125C_eol  3.093 (est)  0.240 (est)
+nishio_fm         shift  fast_1p32V_m40C      6.659 (est)  0.078 (est)
 ================  =====  ===================  ===========  ==========
 
 8.6 Checks and open items
@@ -384,14 +391,14 @@ cases that ``make handoff`` generates under ``build/handoff/cases/`` from
 ``tests/cases/handoff/`` (an empty macro, an unplaced macro, a missing
 block, a second top cell, a doubled macro, a macro defined twice and a
 changed block), which it runs first. The top's GDS gave the placements
-below in run S10; each GDS is streamed with its blocks empty and merged
+below in run S12; each GDS is streamed with its blocks empty and merged
 with each block's own GDS, every cell kept once.
 
 ===================================  ======  ===========
 Cell                                 Placed  Shapes
 ===================================  ======  ===========
-``nishio_fm``                        1       444,603
-``volume_matcher``                   4       277,949
+``nishio_fm``                        1       442,956
+``volume_matcher``                   4       277,829
 ``RM_IHPSG13_1P_512x64_c2_bm_bist``  8       6,019
 ``RM_IHPSG13_2P_512x32_c2_bm_bist``  8       7,719
 ===================================  ======  ===========
@@ -400,7 +407,7 @@ The hand-off netlists are compared with the netlists on which sign-off's
 gate-level simulation ran (``build/signoff/<level>/layout/final.v``) and
 must be the same file, byte for byte, with that simulation passed; the
 comparison must fail on a netlist with one changed cell, which ``make
-handoff`` makes and runs first. In S10 both levels' netlists were the same
+handoff`` makes and runs first. In S12 both levels' netlists were the same
 (12 of 12 gate-level runs passed at each level).
 
 The results of the other checks are listed below.
@@ -409,8 +416,8 @@ The results of the other checks are listed below.
 Check                          Result
 =============================  ====================================================
 grade check                    PASS, 196,712 values compared, 0 failures
-clock trunk audit, partition   PASS, 699 trunk nets, 4,069 segments on Metal4/Metal5
-clock trunk audit, top         PASS, 296 trunk nets, 2,401 segments on Metal4/Metal5
+clock trunk audit, partition   PASS, 701 trunk nets, 4,073 segments on Metal4/Metal5
+clock trunk audit, top         PASS, 292 trunk nets, 2,368 segments on Metal4/Metal5
 =============================  ====================================================
 
 The hand-off keeps each level's audit report and lists its result, and it
@@ -428,10 +435,10 @@ those chosen at the slow corner.
 9.1 Procedure
 -------------
 
-Release 1.2 is revision 2 of the register view (interface document,
-section 8), made as an ECO on the routed databases of release 1.1, which
-``make`` still builds from the unchanged RTL and scripts. The change is kept
-in ``eco/``:
+Revision 2 of the register view (interface document, section 8) is made
+as an ECO on the routed databases of a base layout of revision 1, which
+``make`` builds from the unchanged RTL: release 1.2 on release 1.1's layout
+(run E1), release 1.3 on S12's. The change is kept in ``eco/``:
 
 =================================  ================================================================
 File                               Contents
@@ -444,16 +451,16 @@ File                               Contents
                                    and the new flip-flops with their reset and clock leaves
 ``eco/designs/<level>.json``       design descriptions of revision 2, on the patched copy
 ``signoff/<level>_eco.toml``       sign-off of the ECO: the locked limits, ``[frozen]`` against
-                                   release 1.1's final database and the ECO's targets
+                                   the base layout's final database and the ECO's targets
 =================================  ================================================================
 
 The ECO stage (``flow/scripts/eco_functional.tcl``) starts from
 ``build/<level>/6_final.odb`` and writes ``build/eco/<level>/6_1_eco.odb``,
-from which the final database, GDS, abstract and hand-off views of release
-1.2 are made as for any level. The patch logic is mapped alone by Yosys
+from which the final database, GDS, abstract and hand-off views of revision
+2 are made as for any level. The patch logic is mapped alone by Yosys
 with the aged slow Liberty, and the stage then
 
-1. takes the fill out and locks every cell of release 1.1,
+1. takes the fill out and locks every cell of the base layout,
 2. makes the patch's cells and flip-flops and binds them to the release's
    pins, each output taking over the pin whose old net becomes its input,
 3. places each new cell at the mean of the cells that it connects to and
@@ -470,42 +477,48 @@ with the aged slow Liberty, and the stage then
    the clock trunks held as fixed metal, then repairs antennas,
 8. puts back every fill cell that no new cell covers and fills the gaps.
 
-It stops on a moved or resized cell of release 1.1, a routing marker or an
+It stops on a moved or resized cell of the base layout, a routing marker or an
 antenna violation, and it lists every cell added and every net routed again
 in ``build/eco/<level>/reports/6_1_eco_changes.rpt``, with the reason for
-each net (new, pins changed, or moved by the router). ``make signoff`` signs
-off release 1.1, then builds and signs off the ECO; ``make handoff-eco``
-writes the views of release 1.2 to ``build/eco/handoff/``.
+each net (new, pins changed, or moved by the router). It counts a net's
+loads against the fanout limit of 8 as sign-off does, without antenna
+diodes. ``make signoff`` signs off the base layout, then builds and signs
+off the ECO; ``make handoff-eco`` writes the views of revision 2 to
+``build/eco/handoff/``.
 
-In run E1 (``runs/e1_release.rst``) the stage gave the figures below, and
-``frozen`` found no cell of release 1.1 moved, removed or resized and the
-pins, pin order and outline kept at both levels.
+The stage gave the figures below in run E1 (``runs/e1_release.rst``), on
+release 1.1's layout, where ``frozen`` found no cell of the base moved,
+removed or resized and the pins, pin order and outline kept at both levels,
+and in run S12 (``runs/s12_release.rst``), on release 1.3's base.
 
-==============================  ====================  ====================
-Figure (E1)                     Partition             Top
-==============================  ====================  ====================
-cells added (stage)             70                    34
-  of which tap buffers          16                    19
-  of which repair, diodes       9, 0                  1, 4
-nets routed again (stage)       166                   95
-  new, pins changed, router     70, 52, 44            30, 20, 45
-antenna rounds                  0                     1
-stage time at 8 threads         391 s                 518 s
-setup, hold (fast) after        +0.250, +0.083 ns     +0.161, +0.094 ns
-worst slew after                0.846 ns              0.900 ns
-==============================  ====================  ====================
+==============================  ===========  ===========  ===========  ===========
+Figure                          Partition    Partition    Top E1       Top S12
+                                E1           S12
+==============================  ===========  ===========  ===========  ===========
+cells added (stage)             70           70           34           41
+  of which tap buffers          16           16           19           15
+  of which repair, diodes       9, 0         9, 0         1, 4         3, 13
+nets routed again (stage)       166          155          95           147
+  moved by the router           44           33           45           99
+antenna rounds                  0            0            1            1
+setup, hold (fast) after        +0.250,      see S12      +0.161,      see S12
+                                +0.083 ns    record       +0.094 ns    record
+==============================  ===========  ===========  ===========  ===========
 
-The partition lost 15 ps of setup on a scan-out path through the load of
-one tap buffer, and the top's worst slew rose 3 ps on a release net beside
-which a new net was routed; both are diagnosed in the run's record.
+In E1 the partition lost 15 ps of setup on a scan-out path through the load
+of one tap buffer, and the top's worst slew rose 3 ps on a release net
+beside which a new net was routed; both are diagnosed in the run's record.
+In S12 the top's route moved 99 release nets to make room and its antenna
+round put 13 diodes in, so 147 nets were routed again against the ECO's
+target of 100 (README, open items).
 
 9.2 Hand-off views of revision 2
 --------------------------------
 
-The views of release 1.2 are those of section 8, made from the ECO's final
+The views of revision 2 are those of section 8, made from the ECO's final
 databases in ``build/eco/handoff/<level>/``. The partition's LEF abstract is
-the same as release 1.1's, since the ECO keeps its pins and outline, and the
-top was routed on it. Its timing models are written again from the ECO's
+the same as the base layout's, since the ECO keeps its pins and outline, and
+the top was routed on it. Its timing models are written again from the ECO's
 database, one corner in a session, and the top is signed off on them. The
 ports, pins, constraints, scan ports and outlines are unchanged. STATUS bit
 31 and the ID are new in the register view, and the table flag adds one
@@ -515,13 +528,14 @@ flip-flop to one scan chain of each partition (four chains of 1,157).
 ----------------------------
 
 A further change goes on the ECO's final databases in the same way, with a
-patch and binding of its own and a ``[frozen]`` table against release 1.2.
+patch and binding of its own and a ``[frozen]`` table against revision 2's
+databases.
 The binding names flip-flops by their instance names in the routed
 database, which synthesis derives from the RTL's register names, and old
 next-state nets by the data pin they drive, so a change that is written
 as the old next state combined with new terms needs no net names. Inputs
 are read from flip-flop outputs, never from combinational nets, whose names
-and functions the synthesis of release 1.1 does not keep. The stage needs
+and functions the synthesis of the base does not keep. The stage needs
 free sites near the logic it changes: the partition stood at 58%
 utilization. A one-hot state is bound by the bit that synthesis gives each
 state (the partition's first attempt read the wrong one, which ``equiv``
@@ -535,9 +549,14 @@ the slack through each tapped net is worth reading before the route.
 10 Open items
 =============
 
-The design is signed off: in release 1.2 (run E1) release 1.1 and its ECO
-give ``SIGNOFF PASS`` at both levels, with ``frozen`` passing in both ECO
-configurations, and every check of the project's own passes on both
-layouts. Release 1.1 (run S10) gave ``SIGNOFF PASS`` at both levels. Release 1.0 (run S5) had left the top's slew at the slow
-corner open, 13 pins up to 1.298 ns; in release 1.1 the worst pin is at
-0.897 ns. The weaknesses that remain are listed in the README.
+Release 1.2 (run E1) is the last release signed off in all four
+configurations: release 1.1's layout and its ECO give ``SIGNOFF PASS`` at
+both levels, with ``frozen`` passing, and every check of the project's own
+passes on both layouts; its partition holds two clock branches without the
+trunk rule (design review K1, run A2). Release 1.3's base layout (run S12)
+gives ``SIGNOFF PASS`` at both levels with every own check passing, and
+every trunk on its rule; the ECO of revision 2 on it is recorded in
+``runs/s12_release.rst``, section 4, and is not signed off. Release 1.0
+(run S5) had left the top's slew at the slow corner open, 13 pins up to
+1.298 ns; in S12 the worst pin is at 0.914 ns. The weaknesses that remain
+are listed in the README.

@@ -613,3 +613,23 @@ cell area without macros.
      - not run
      - not read
      - ``a2_trunk_definition.rst``
+   * - S12
+     - volume_matcher, base of release 1.3
+     - GDS, sign-off (PASS), every own check passes
+     - +0.266
+     - 0
+     - +0.082 (fast)
+     - not read
+     - 0
+     - 565,118
+     - ``s12_release.rst``
+   * - S12
+     - nishio_fm, base of release 1.3
+     - GDS, sign-off (PASS), flat timing (PASS), every own check passes
+     - +0.092
+     - 0
+     - +0.078 (fast)
+     - not read
+     - 0
+     - 269,255
+     - ``s12_release.rst``

@@ -10,7 +10,49 @@ in two levels: the top `nishio_fm`, an L with its north-east quarter notched
 for the flash finder, and the partition `volume_matcher`, placed four times,
 each with four SRAM macros.
 
-![Whole chip, run E1 (release 1.2, the ECO'd layouts): the four partitions (blue) with their SRAMs (dark blue), the top's own cells (orange) and the 40 um channels](runs/pictures/nishio_fm_chip.png)
+![Whole chip, run S12 (the base layout of release 1.3): the four partitions (blue) with their SRAMs (dark blue), the top's own cells (orange) and the 40 um channels](runs/pictures/nishio_fm_chip.png)
+
+## State
+
+Release 1.2 (run E1) is the last release signed off in all four
+configurations, revision 2 made as an ECO on release 1.1's layout. Its
+partition holds two clock branches that each drive an SRAM's clock pin
+beside padding buffers and clock gates and run 990 um on Metal2 and Metal3
+without the trunk rule; the trunk audit of that release took a trunk to be a
+clock net that reaches no register and passed it (run A2, design review K1).
+
+Release 1.3 lays both levels out again with every clock trunk on its rule
+and makes revision 2 on them by the same ECO. Its base layout (revision 1)
+is built from commit db0deb7 by run S12, one uninterrupted
+`make signoff NUM_CORES=8` in a fresh clone with an empty build folder at
+the start of a session, stopped by hand where the target went on to the ECO
+(`runs/s12_release.rst`): **both levels are signed off**, `SIGNOFF PASS` for
+the partition and the top, and every check of the project's own passes on
+them, the mended trunk audit among them. **The ECO of revision 2 on that
+base is not signed off**: it ran on a copy of S12's build folder at
+bf0dd9b, after the ECO stage of db0deb7 stopped on a fanout count that took
+antenna diodes for loads, and the session ended before its sign-off did
+(section 4 of the run's record gives how far it got). Release 1.3 is
+therefore not complete.
+
+### Clock trunks
+
+A clock trunk is a clock net that drives a buffer, an inverter or a clock
+gate that is a stage of the tree, whether or not it also reaches a register
+clock pin; the tree builder's dummy loads, whose outputs are open, are no
+stages. One test (`flow/scripts/clock_trunks.tcl`) gives the trunks their
+rule in the clock tree stage, picks them for the route stage's trunk
+session and for the ECO stages' held metal, and classifies the trunk
+audit's nets. Both levels give every register on a trunk a leaf buffer of
+its own, the clock tree stage stops if one is left, and the audit fails a
+register clock pin on a trunk and lists the clock nets that are neither
+trunk nor leaf. The audit's case `branch_register` (a branch driving a
+buffer and a register, routed on Metal3 at the minimum width without the
+rule) fails for all three of its faults, where release 1.2's audit passed
+it, and `dummy_load` passes. In S12 the partition's two branches of A2 got
+the SRAMs behind leaf buffers and the rule (701 trunk nets), the top gave
+nine registers eight leaf buffers (292 trunk nets), and the audit passes at
+both levels with every trunk segment on Metal4 or Metal5 at double width.
 
 ## Release 1.2
 
@@ -37,11 +79,12 @@ Revision 2 differs from revision 1 in the register view alone:
   of the new period.
 - The ID register reads 0x4E464D02.
 
-How it was made: the RTL, model, cases, bench and test plan of revision 2
+How it is made: the RTL, model, cases, bench and test plan of revision 2
 are the patch `eco/rev2.patch`, which `make` applies to a copy in
-`build/eco/rev2/`; the committed RTL and scripts stay those of release 1.1,
-and `make` rebuilds its databases unchanged (E1 wrote the same sign-off
-record and the same five pictures as S10). The ECO stage
+`build/eco/rev2/`; the committed RTL stays that of revision 1, from which
+`make` builds the base layout (at bd021f1 release 1.1's, unchanged: E1
+wrote the same sign-off record and the same five pictures as S10; from
+db0deb7 on, release 1.3's). The ECO stage
 (`flow/scripts/eco_functional.tcl`, integration notes section 9) starts
 from each level's `6_final.odb`, adds the patch logic in free sites with
 every release cell locked, reads far or full nets through tap buffers,
@@ -72,7 +115,8 @@ its 2.15 ns. Every sign-off and flat timing figure that moved by more than
 
 ## Release 1.1
 
-Release 1.1 is commit 5ce8822, built by run S10: one uninterrupted
+Release 1.1 is commit 5ce8822, built by run S10 (its partition holds the two
+branches of run A2 without the trunk rule): one uninterrupted
 `make signoff NUM_CORES=8` in a fresh clone with an empty build folder,
 followed by `make handoff` (`runs/s10_release.rst`). **Both levels are
 signed off**: `SIGNOFF PASS` for the partition and for the top, with
@@ -104,33 +148,34 @@ to 1.298 ns.
 
 ## Targets and results
 
-The figures below are release 1.2's: sign-off's, with extracted
-parasitics, on the ECO'd layouts of run E1, unless the source says
-otherwise. Release 1.1's figures (S10, repeated exactly by E1) are in
-`runs/s10_release.rst` and beside E1's in `runs/e1_release.rst`. The RTL is
+The figures below are those of release 1.3's base layout (revision 1):
+sign-off's, with extracted parasitics, and the project's own checks on run
+S12's final layouts, unless the source says otherwise. Release 1.2's
+figures (revision 2 on release 1.1's layout) are in `runs/e1_release.rst`,
+and S12's beside release 1.1's in `runs/s12_release.rst`. The RTL is
 frozen at 6cf12f1, with one later change in the register bridge (815d5b0,
 specification section 9); revision 2 is the patch `eco/rev2.patch` on it.
 
-| Target | Limit | Measured in E1 (release 1.2) | Source |
+| Target | Limit | Measured in S12 (base of release 1.3) | Source |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, aged, OCV | 8.695 ns, WNS >= 0 | partition +0.250 ns; top +0.161 ns; flat +0.165 ns | E1 |
-| Hold at the fast and typical corners | >= 0 | partition +0.083 ns (fast), +0.122 ns (typical); top +0.094 ns (fast), +0.187 ns (typical); flat +0.083 ns (fast) | E1 |
-| Sustained rate (`bench_event_cycles`) | <= 2,070 cycles | 2,048 cycles | E1, bench of revision 2 |
-| Partition cells (planned 16,500, ceiling 33,000) | | 26,559 synthesized from the patched RTL, 32,666 placed | E1 |
-| Top cells of its own (planned 12,000, ceiling 24,000) | | 8,844 synthesized, 13,743 placed, with its channel repeaters | E1 |
+| Core clock at slow, 1.08 V, 125 C, aged, OCV | 8.695 ns, WNS >= 0 | partition +0.266 ns; top +0.092 ns; flat +0.123 ns | S12 |
+| Hold at the fast and typical corners | >= 0 | partition +0.082 ns (fast), +0.122 ns (typical); top +0.078 ns (fast), +0.139 ns (typical); flat +0.082 ns (fast) | S12 |
+| Sustained rate (`bench_event_cycles`) | <= 2,070 cycles | 2,048 cycles | S12 |
+| Partition cells (planned 16,500, ceiling 33,000) | | 26,688 synthesized, 32,603 placed | S12 |
+| Top cells of its own (planned 12,000, ceiling 24,000) | | 8,844 synthesized, 13,557 placed, with its channel repeaters | S12 |
 | Likelihood lanes | 2, 4 or 8 | 2 (score written 25 cycles after the read, the limit of 25) | specification 4.4, run L1 |
-| Partition outline | 1.6:1 at 52% | 1,804.80 x 1,126.44 um, 1.6022, kept by the ECO (`frozen`) | floorplan check, E1 |
-| Top outline | L, channels of at most 40 um | 5,494.40 x 2,452.88 um, notch from (2,747.20, 1,226.44), channels 40.00 um, kept by the ECO | floorplan check, E1 |
-| Line and branch coverage | >= 90% | partition 99.8% lines, 99.2% branches; top 99.9% lines, 99.4% branches | E1, bench of revision 2 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100%, top 96.7% and 85% | E1 |
-| Clock skew and insertion over both levels | 0.6 ns, 5.1 ns | spread 0.477 ns and latest arrival 3.875 ns at slow; 0.268 and 2.259 ns at typical; 0.169 and 1.514 ns at fast | flat timing, E1 |
-| Clock transition at every clock-tree pin | 0.5 ns | 0.280 ns at slow, 37,820 pins | flat timing, E1 |
-| Slew and capacitance | 1.0 ns, Liberty | partition 0.846 ns at slow; top 0.900 ns at slow, 0.598 ns at typical | E1 |
-| Static IR drop | 1% per level | partition 0.028%; top 0.226% | E1 |
-| DRC, LVS, antennas | clean | both levels clean; release 1.1's route needed two antenna rounds at the top and one in the partition, the ECO's route one at the top and none in the partition | E1 |
-| TopMetal2 spacing (TM2.bR) | 5 um | passes | E1 |
-| Clock trunks on Metal4/Metal5 at double width and spacing | every trunk segment | partition 699 trunk nets in 4,069 segments, top 296 in 2,401, all on Metal4/Metal5 at double width, nearest other net 0.435 um against 0.42 um | trunk audit, E1 |
-| Full scan | every flip-flop on a chain | 20 chains, 20,837 flip-flops, shifted through both ECO'd netlists; longest scan link 385 um at the top, 343 um in the partition, against 450 um | scan shift and floorplan check, E1 |
+| Partition outline | 1.6:1 at 52% | 1,804.80 x 1,126.44 um, 1.6022 | floorplan check, S12 |
+| Top outline | L, channels of at most 40 um | 5,494.40 x 2,452.88 um, notch from (2,747.20, 1,226.44), channels 40.00 um | floorplan check, S12 |
+| Line and branch coverage | >= 90% | partition 99.8% lines, 99.2% branches; top 99.9% lines, 99.4% branches | S12 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100%, top 96.7% and 85% | S12 |
+| Clock skew and insertion over both levels | 0.6 ns, 5.1 ns | spread 0.417 ns and latest arrival 3.803 ns at slow; 0.229 and 2.241 ns at typical; 0.162 and 1.526 ns at fast | flat timing, S12 |
+| Clock transition at every clock-tree pin | 0.5 ns | 0.280 ns at slow, 37,811 pins | flat timing, S12 |
+| Slew and capacitance | 1.0 ns, Liberty | partition 0.860 ns at slow; top 0.914 ns at slow, 0.623 ns at typical | S12 |
+| Static IR drop | 1% per level | partition 0.028%; top 0.309% | S12 |
+| DRC, LVS, antennas | clean | both levels clean; the route needed two antenna rounds at the top and one in the partition | S12 |
+| TopMetal2 spacing (TM2.bR) | 5 um | passes | S12 |
+| Clock trunks on Metal4/Metal5 at double width and spacing | every trunk segment | partition 701 trunk nets in 4,073 segments, top 292 in 2,368, all on Metal4/Metal5 at double width, no register on a trunk, nearest other net 0.435 um against 0.42 um | trunk audit, S12 |
+| Full scan | every flip-flop on a chain | 20 chains, 20,833 flip-flops, shifted through both final netlists; longest scan link 406 um at the top, 343 um in the partition, against 450 um | scan shift and floorplan check, S12 |
 
 ## Layout
 
@@ -202,10 +247,12 @@ also fail on the broken chains that `tests/cases/scan_shift/` makes). The
 reset check prints its bad cases as expected failures. Through `.ci/run`
 with an empty HOME it took 19 min 14 s on a clean clone of a18ffd9, while
 the hand-off of run E1 used 8 threads beside it, and 21 min 47 s on a clean
-clone of 6b17433 (release 1.2's records) alone; the spread between the two
-was not looked into. Release 1.1's CI, without the proof and the revision 2
-bench, took 9 min 6 s on the machine of S10, whose flow stages ran about
-twice as fast as this machine's.
+clone of 6b17433 (release 1.2's records) alone; the landing of those
+records took 22 min 35 s. `make ci NUM_CORES=3` with an empty HOME on a
+clean clone of 8f5067c, beside run S12 at 8 threads, took 29 min 7 s and
+passed. Release 1.1's CI, without the proof and the revision 2 bench, took
+9 min 6 s on the machine of S10, whose flow stages ran about twice as fast
+as this machine's.
 
 ## Release run and hand-off
 
@@ -215,15 +262,17 @@ make handoff NUM_CORES=8
 make handoff-eco NUM_CORES=8
 ```
 
-`make signoff` builds and signs off release 1.1, then release 1.2 on it.
-For release 1.1 it builds both levels to GDS: the partition first, then its
+`make signoff` builds and signs off the base layout of revision 1, then
+revision 2 on it by the ECO. For the base it builds both levels to GDS: the
+partition first, then its
 timing views one corner a session, then the top. Every estimate of the flow
 takes its wire and via RC from `flow/<level>/wire_rc.tcl`, fitted to
 sign-off's extraction (`doc/constraints.rst`, section 5.5): the slew repairs
 use the capacitance of the worst nets, keep 26% of the limit in hand and run
-twice, everything else the mean. In the route stage the clock trunks are routed
-alone on Metal4 and Metal5 and then held as fixed metal while the other nets
-are routed. An ECO stage after the detailed route repairs slew and
+twice, everything else the mean. The clock tree stage gives every register
+on a trunk a leaf buffer and the trunks their rule. In the route stage the
+clock trunks are routed alone on Metal4 and Metal5 and then held as fixed
+metal while the other nets are routed. An ECO stage after the detailed route repairs slew and
 capacitance on extracted parasitics, puts each new buffer on its net's
 global route, and keeps the routed database when the repair leaves markers,
 antennas, no fewer violations or a worse slew. Each level's GDS is streamed
@@ -251,14 +300,17 @@ ECO stage on both levels' final databases into `build/eco/<level>/`
 GDS, LEF and timing views again from its ECO'd database, makes the top's
 ECO on them, and runs `signoff run --record` on `signoff/<level>_eco.toml`
 at both levels, whose `[frozen]` table holds placement, pins, pin order and
-outline against release 1.1's final database and whose goals are the ECO's
-targets. The own checks run again on the ECO'd layouts: flat timing, which
+outline against the base layout's final database and whose goals are the
+ECO's targets. The own checks run again on the ECO'd layouts: flat timing, which
 reports each new table flag's clock arrival, setup and hold by name, the
 floorplan check, the scan shift through every chain of both ECO'd
 netlists, the reset check on the patched RTL, TopMetal2 spacing and the
 trunk audit. Run E1 took 4 h 47 min at 8 threads (3 h 0 min for release
 1.1 and 1 h 46 min for the ECO) on a machine whose stages took twice as
-long as those of S10 (1 h 26 min for release 1.1 alone). The sign-off
+long as those of S10 (1 h 26 min for release 1.1 alone). S12's base took
+4 h 9 min with other runs beside it (the top's route 80 min, its sign-off
+67 min), so the ECO was started on a copy of its build folder before the
+base's checks ended, and still did not finish within the session. The sign-off
 command gives a miss that stands in `signoff/pending` as `SIGNOFF OPEN`
 without failing the target, and only `SIGNOFF PASS` signs a configuration
 off.
@@ -270,44 +322,49 @@ grade set-up with its check and the trunk audit). The GDS check fails on a
 doubled or twice defined cell, and the netlists are compared with those that
 sign-off's gate-level simulation ran; both are seen to fail on bad cases.
 Section 8 of `doc/integration.rst` lists each view and how it was checked.
-`make handoff-eco` writes the same views of release 1.2 from the ECO'd
+`make handoff-eco` writes the same views of revision 2 from the ECO'd
 databases into `build/eco/handoff/` (integration notes, section 9.2). After
-E1 they took 6 min 11 s and 7 min 25 s, every check passing.
+E1 they took 6 min 11 s and 7 min 25 s, every check passing; `make handoff`
+of S12's base is recorded in its run's record.
 
 ## Open items
 
-`signoff/pending` is empty: neither release 1.1 nor release 1.2 has a miss
-at either level (`SIGNOFF PASS` for all four configurations in E1).
-Weaknesses seen and left:
+`signoff/pending` is empty. Release 1.2 has no miss in any of its four
+configurations (E1), and the base layout of release 1.3 none at either
+level (S12). Open and seen:
 
-- The flow's slew view is 11% under extraction on the top's own routes
-  (S10 and E1: mean 1.108, worst 1.361), not the 5% aimed at. Release 1.1
-  was routed with a slew margin of 26%, which rests on a worst ratio of
-  1.22; with 1.361 a net repaired to 0.74 ns would extract at 1.01 ns. The
-  margin is now derived as 34% from the slew view that every release run
-  reports, and the ECO repairs its new nets with it, but release 1.1's
-  nets, frozen, keep 26%. Every pin stays under the limit by measurement,
-  not by proof (`doc/constraints.rst`, section 5.5).
-- The top's worst slew is 0.900 ns in release 1.2 (0.8973 ns in 1.1), over
-  the aim of 0.9 ns by 0.3 ps and under the 1.0 ns limit. The pin
-  (`place8052/A`) is a release 1.1 pin with unchanged wires; the ECO routed a
-  new net (`eco_rev2_tapped_7`) beside it, which adds 1.4 fF of coupling.
-  The ECO stage holds its new nets to the slew view but does not check what
-  their routes add to neighbouring release nets; the same coupling on the
-  top's reset net cost a shift-mode recovery path 12 ps (`runs/e1_release.rst`,
-  section 4; design review, V10).
-- The ECO's stage list and `frozen` differ: the top's four antenna
-  diodes are not counted as cells added by `frozen` (30 against the
-  stage's 34), and the partition's nets routed again are 165 against the
-  stage's 166, a difference not traced.
+- Release 1.3 is not complete: ECO_STATE
+- S12 is not one uninterrupted `make signoff`. The base was stopped by hand
+  where the target went on to the ECO, whose stage at that commit stopped on
+  the top; the ECO ran at bf0dd9b on a copy of the base's build folder, and
+  its two sign-off runs were started side by side by hand instead of one
+  after the other, to end within the session (`runs/s12_release.rst`,
+  section 1). No input of the base differs between the two commits.
+- The flow's slew view is 10% under extraction on the top's own routes
+  (S12: mean 1.096, worst 1.364), not the 5% aimed at. The base layouts are
+  repaired with a slew margin of 26%, which rests on a worst ratio of 1.22;
+  the margin derived from the measured ratio is 34%, which only the ECO
+  uses. S12's base was laid out again with the 26% of release 1.1, since
+  its change was the clock trunks alone, and its top's worst pin is at
+  0.914 ns, over the aim of 0.9 ns and under the 1.0 ns limit, on a repeater
+  wire of the slew repair (`place9148/A`). Every pin stays under the limit
+  by measurement, not by proof (`doc/constraints.rst`, section 5.5).
+- The ECO holds its new nets to the slew view but does not check what their
+  routes add to neighbouring release nets (E1: 3 ps of slew on a top pin
+  and 12 ps on a shift-mode recovery path; design review, V10).
+- The ECO's stage list and `frozen` differ: antenna diodes are not counted
+  as cells added by `frozen` (E1's top: 30 against the stage's 34), and E1's
+  partition had 165 nets routed again against the stage's 166, a difference
+  not traced.
 - The partition's worst slew of a changed net after the ECO's repair was
-  0.666 ns on the slew view, 6 ps over the 0.660 ns that the 34% margin
-  aims at; extracted, no pin of the partition is over 0.846 ns.
+  0.666 ns on the slew view in E1 and S12, 6 ps over the 0.660 ns that the
+  34% margin aims at.
 - `flow/scripts/eco_functional.tcl` repeats about 17 lines of the detailed
-  route and antenna loop of `flow/scripts/eco.tcl`, a script of frozen
-  release 1.1 that the ECO may not change.
-- The top's route needs two antenna rounds (48 and 4 nets in S10 and E1), within
-  the two aimed at but with none to spare, and the first check's violations
+  route and antenna loop of `flow/scripts/eco.tcl`, a script of the base
+  layout's flow that the ECO was written not to change.
+- The top's route needs two antenna rounds (48 and 4 nets in S10 and E1,
+  47 and 6 in S12), within the two aimed at but with none to spare, and the
+  first check's violations
   lie on nets into and out of the partitions, not on the repeater runs that
   the `sg13g2_buf_8` repeaters fixed.
 - The top's global route converges only with no layer adjustment (0.05 and
@@ -319,12 +376,20 @@ Weaknesses seen and left:
 - The global route's stage report gives the worst slew at register clock
   pins from a subset of the pins: in S7 it read 0.087 ns while one register
   clock pin stood at 0.243 ns on the same estimate (`runs/s7_release.rst`).
-- The top's sign-off reads a clock skew of 0.476 ns (release 1.2) with the
+- The top's sign-off reads a clock skew of 0.334 ns (S12) with the
   partitions as timing models. Flat timing over both netlists gives the
-  chip's figure (spread 0.477 ns).
-- The top's static IR drop (0.226% in S10 and E1) peaks at the junction of
-  the L, (2,056, 1,168) um in S10, the point furthest from the TopMetal2 feeds at
-  the die's west and east edges, where the partitions' currents meet.
+  chip's figure (spread 0.417 ns).
+- The top's static IR drop (0.226% in S10 and E1, 0.309% in S12) peaks at
+  the junction of the L, the point furthest from the TopMetal2 feeds at the
+  die's west and east edges, where the partitions' currents meet.
+- The top's leaf split (`partition_clock::split_leaves`) can put one of the
+  tree builder's dummy loads in a group of its own, behind a
+  `sg13g2_buf_8` that clocks nothing else: two such buffers in S12
+  (`clock_leaf_split_7_2`, `clock_leaf_split_8_1`), one in release 1.1. The
+  trunk audit lists their nets as neither trunk nor leaf.
+- The bench's stall check assumes the built two lanes: at four lanes
+  `test=short_clusters` fails it (run L1), though the design is never built
+  so.
 - The partition is 26,688 cells at synthesis (26,559 from the patched RTL of
   revision 2) against the plan's 16,500, at
   the smallest accepted lane count, and the whole chip about 144,000 placed
