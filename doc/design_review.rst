@@ -468,8 +468,9 @@ covered again.
 =========================
 
 The finding below came from a review of the clock trunk audit against the
-requirement that it stands for. S12 is the release run of 1.3
-(``runs/s12_release.rst``), which laid both levels out again with the fix.
+requirement that it stands for. S12 is the run of release 1.3's base
+layout (``runs/s12_release.rst``), which laid both levels out again with
+the fix.
 
 .. list-table::
    :header-rows: 1
@@ -502,5 +503,5 @@ requirement that it stands for. S12 is the release run of 1.3
        ``dummy_load`` (passes) in CI; A2: the mended audit fails release
        1.1's partition on the two nets; S12: leaf buffers for 2 branches in
        the partition and 8 at the top, trunk audit PASS at both levels,
-       both levels and both ECO configurations signed off
+       both levels signed off with every own check passing
 

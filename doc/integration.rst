@@ -501,8 +501,9 @@ cells added (stage)             70           70           34           41
 nets routed again (stage)       166          155          95           147
   moved by the router           44           33           45           99
 antenna rounds                  0            0            1            1
-setup, hold (fast) after        +0.250,      see S12      +0.161,      see S12
-                                +0.083 ns    record       +0.094 ns    record
+setup, hold (fast) after        +0.250,      +0.250,      +0.161,      +0.092,
+                                +0.083 ns    +0.082 ns    +0.094 ns    +0.078 ns
+                                                                       (void run)
 ==============================  ===========  ===========  ===========  ===========
 
 In E1 the partition lost 15 ps of setup on a scan-out path through the load
@@ -555,8 +556,9 @@ both levels, with ``frozen`` passing, and every check of the project's own
 passes on both layouts; its partition holds two clock branches without the
 trunk rule (design review K1, run A2). Release 1.3's base layout (run S12)
 gives ``SIGNOFF PASS`` at both levels with every own check passing, and
-every trunk on its rule; the ECO of revision 2 on it is recorded in
-``runs/s12_release.rst``, section 4, and is not signed off. Release 1.0
+every trunk on its rule. The ECO of revision 2 on it signs off in the
+partition; at the top it routed 142 nets again against its target of 100,
+and its sign-off is not complete (``runs/s12_release.rst``, section 4). Release 1.0
 (run S5) had left the top's slew at the slow corner open, 13 pins up to
 1.298 ns; in S12 the worst pin is at 0.914 ns. The weaknesses that remain
 are listed in the README.

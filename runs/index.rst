@@ -633,3 +633,25 @@ cell area without macros.
      - 0
      - 269,255
      - ``s12_release.rst``
+   * - S12
+     - volume_matcher, ECO of revision 2 on S12's base
+     - ECO stage (bf0dd9b), GDS, sign-off (PASS, ``frozen`` passing)
+     - +0.250
+     - 0
+     - +0.082 (fast)
+     - not read
+     - 0
+     - 565,890
+     - ``s12_release.rst``
+   * - S12
+     - nishio_fm, ECO of revision 2 on S12's base
+     - ECO stage (bf0dd9b), GDS; sign-off void (started beside the
+       partition's), goals failed there (142 nets routed again against
+       100)
+     - +0.092
+     - 0
+     - +0.078 (fast)
+     - not read
+     - 0
+     - 269,620
+     - ``s12_release.rst``

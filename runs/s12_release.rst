@@ -15,7 +15,7 @@ on one machine at 8 threads, started at the start of a session:
   was stopped by hand at 12:07, when ``signoff-checks`` had ended with
   ``signoff: every check passed`` and the target went on to the ECO.
 - The ECO: ``make eco-signoff NUM_CORES=8`` in a second clone, on a copy of
-  the first clone's build folder, started at 10:50 beside the base's
+  the first clone's build folder, started at 10:48 beside the base's
   sign-off so that both would end within the session. At db0deb7 the top's
   ECO stage stopped (FLW-0206): the route had put three antenna diodes on
   the bridge's ``forward_address[2]``, which the stage counted as loads, so
@@ -23,7 +23,7 @@ on one machine at 8 threads, started at the start of a session:
   ``access_address[2]``. Sign-off's fanout check does not count diodes (the
   partition of this run signs off with a net of 8 loads and 6 diodes), and
   bf0dd9b makes the stage count as sign-off does. The ECO was run again at
-  bf0dd9b from 11:42 on the same copy.
+  bf0dd9b from 11:27 on the same copy.
 
 No input of the base layout differs between db0deb7 and bf0dd9b (the later
 commits change documents, comments, the ECO configurations' ``frozen``
@@ -134,4 +134,108 @@ What moved, and why:
 4 ECO of revision 2
 ===================
 
-To be filled from the ECO's sign-off.
+The ECO stage, at bf0dd9b, gave the figures below beside E1's on release
+1.1's layout. Each cell and net is listed with its reason in
+``build/eco/<level>/reports/6_1_eco_changes.rpt``.
+
+==================================  ===========  ===========  ===========  ===========
+Figure                              Partition    Partition    Top E1       Top S12
+                                    E1           S12
+==================================  ===========  ===========  ===========  ===========
+cells added by the stage            70           70           34           41
+  patch logic, new flip-flop        44, 1        44, 1        10, 0        10, 0
+  tap buffers                       16           16           19           15
+  slew repair of new nets           9            9            1            3
+  antenna diodes                    0            0            4            13
+nets routed again (stage)           166          155          95           147
+  new                               70           70           30           28
+  release nets with changed pins    52           52           20           20
+  moved by the router               44           33           45           99
+routing markers, antennas at end    0, 0         0, 0         0, 0         0, 0
+antenna rounds                      0            0            1            1
+worst slew of a changed net         0.666 ns     0.666 ns     0.643 ns     0.612 ns
+(placement, slew view; aim 0.660)
+==================================  ===========  ===========  ===========  ===========
+
+The partition's ECO is E1's but for the router, which moved 11 release nets
+fewer. At the top the route of the new nets left 6 antenna violations, and
+its one antenna round put 13 diodes in and routed again, which moved 99
+release nets to make room against E1's 45: 147 nets in all against the
+ECO's target of at most 100 (``signoff/nishio_fm_eco.toml``). Four inputs
+that E1 read through taps (access address bits 2, 3 and 5 and one read data
+next state) are read straight in S12, since their nets there have room
+under the fanout limit, diodes not counted, and their drivers stand within
+100 um of the patch cells.
+
+Sign-off of the ECO configurations, at bf0dd9b:
+
+- ``volume_matcher-eco``: ``SIGNOFF PASS``, 30 passed. ``frozen``: 0
+  changes in placement, pins, pin order and outline; goals: 70 cells added
+  (at most 80), 0 removed, resized or moved, 155 nets routed again (at most
+  250). Setup +0.250 ns (E1 +0.250), hold +0.082 ns at fast and +0.233 ns
+  at slow, worst slew 0.860 ns, 32,673 placed cells, 4,628 registers.
+- ``nishio_fm-eco``: the first run was started by hand beside the
+  partition's, to end within the session, and five of its checks need the
+  partition's report, which did not exist yet (``levels``, ``power``,
+  ``ir``, ``drc``, ``lvs``: "there is no file
+  build/eco/signoff/volume_matcher/report.json"), so the run is void. In
+  it ``goals`` failed on ``nets_rerouted: 142 (at most 100)``, and every
+  other check passed: ``frozen`` (placement, pins, pin order, outline
+  kept), ``equiv``, ``rtl``, ``gatesim`` (24 of 24), ``electrical``,
+  ``slack`` (setup +0.092 ns, hold +0.078 ns at fast), ``antenna`` and
+  the rest. The second run, started at 13:13 once the partition's report
+  existed, had not ended when the session stopped.
+
+The project's own checks on the ECO'd layouts were run by hand with the
+ECO's make variables, after the stop of ``make``:
+
+.. code-block:: text
+
+   clock_trunk_audit: PASS (partition 701 trunk nets, 4,073 segments; top 292, 2,368)
+   topmetal2_spacing: PASS (both levels)
+   check_floorplan: PASS, chains on clk balanced (1157 1157 1157 1157) and (743 743 744),
+                    longest scan link 343 um and 406 um; the bad case with a 1 um limit fails
+   scan_shift PASS volume_matcher: 4 chains of 1157 1157 1157 1157 flip-flops, 1181 clocks, 0 failures
+   scan_shift PASS nishio_fm: 4 chains of 743 743 744 95 flip-flops, 768 clocks, 0 failures
+   reset_xcheck PASS, and both bad cases fail
+
+Flat timing over the ECO'd levels, which needs the top's sign-off folder,
+was not run.
+
+5 Hand-off
+==========
+
+``make handoff NUM_CORES=4`` on the base took 8 min 57 s and passed every
+check: the GDS check (354 cells in ``nishio_fm``, each defined once, the
+four partitions and 16 SRAMs placed as the DEFs give), the netlist
+comparison with sign-off's gate-level netlists (12 of 12 runs passed at
+each level), the grade check (196,712 values, 0 failures) and both trunk
+audits. Each setup figure and fast-corner hold figure of its timing reports
+equals sign-off's. ``make handoff-eco`` was not run.
+
+6 Wall time
+===========
+
+=================================================  ==========
+Target (S12)                                       Wall time
+=================================================  ==========
+partition, floorplan to final database (stages)    2,053 s (route 1,323 s)
+top, floorplan to final database (stages)          5,316 s (route 4,797 s)
+``signoff-volume_matcher``                         2,359 s
+``signoff-nishio_fm``                              4,024 s
+``flat-timing`` and its cases                      388 s and 240 s
+base, ``make signoff`` to the stop                 4 h 9 min
+ECO at bf0dd9b: patch, stages, views, GDS          49 min (11:27 to 12:16)
+=================================================  ==========
+
+Beside the base ran, at other times: run A2 (6 threads, then the top at a
+low priority), the latency probes of run L1 (3 threads), a CI run (6
+threads) and, from 10:48, the ECO. The top's route took 80 min against
+E1's 45 for the same stage.
+
+7 Not run or unchecked
+======================
+
+The base ran once, at 8 threads. The ECO's sign-off is incomplete (section
+4), flat timing over the ECO'd levels and ``make handoff-eco`` were not
+run, and the ECO's new routes were not correlated with extraction.

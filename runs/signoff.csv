@@ -41,15 +41,15 @@ volume_matcher,synth_cells,26688
 volume_matcher,timed_endpoints,21212
 volume_matcher,wire_length_um,1.48525e+06
 volume_matcher-eco,bench_event_cycles,2048
-volume_matcher-eco,cell_area_um2,565650
+volume_matcher-eco,cell_area_um2,565890
 volume_matcher-eco,core_area_um2,2.00861e+06
 volume_matcher-eco,die_area_um2,2.033e+06
 volume_matcher-eco,excepted_endpoints,0
 volume_matcher-eco,exceptions,4
-volume_matcher-eco,hold_slack_ns,0.082595
+volume_matcher-eco,hold_slack_ns,0.082247
 volume_matcher-eco,period_ns,8.695
-volume_matcher-eco,power_mw,26.748
-volume_matcher-eco,setup_slack_ns,0.249528
+volume_matcher-eco,power_mw,26.7586
+volume_matcher-eco,setup_slack_ns,0.250049
 volume_matcher-eco,synth_cells,26559
 volume_matcher-eco,timed_endpoints,21218
-volume_matcher-eco,wire_length_um,1.49728e+06
+volume_matcher-eco,wire_length_um,1.49704e+06

@@ -23,17 +23,18 @@ clock net that reaches no register and passed it (run A2, design review K1).
 
 Release 1.3 lays both levels out again with every clock trunk on its rule
 and makes revision 2 on them by the same ECO. Its base layout (revision 1)
-is built from commit db0deb7 by run S12, one uninterrupted
-`make signoff NUM_CORES=8` in a fresh clone with an empty build folder at
-the start of a session, stopped by hand where the target went on to the ECO
-(`runs/s12_release.rst`): **both levels are signed off**, `SIGNOFF PASS` for
+is built from commit db0deb7 by run S12, `make signoff NUM_CORES=8` in a
+fresh clone with an empty build folder at the start of a session, which ran
+without a stop through the base's checks and was stopped by hand where the
+target went on to the ECO (`runs/s12_release.rst`): **both levels are signed off**, `SIGNOFF PASS` for
 the partition and the top, and every check of the project's own passes on
 them, the mended trunk audit among them. **The ECO of revision 2 on that
-base is not signed off**: it ran on a copy of S12's build folder at
-bf0dd9b, after the ECO stage of db0deb7 stopped on a fanout count that took
-antenna diodes for loads, and the session ended before its sign-off did
-(section 4 of the run's record gives how far it got). Release 1.3 is
-therefore not complete.
+base is not signed off at the top**: it ran on a copy of S12's build folder
+at bf0dd9b, after the ECO stage of db0deb7 stopped on a fanout count that
+took antenna diodes for loads. `volume_matcher-eco` gives `SIGNOFF PASS`;
+at the top the ECO routed 142 nets again against its target of 100, and the
+top's sign-off did not complete within the session (open items; section 4
+of the run's record). Release 1.3 is therefore not complete.
 
 ### Clock trunks
 
@@ -333,7 +334,23 @@ of S12's base is recorded in its run's record.
 configurations (E1), and the base layout of release 1.3 none at either
 level (S12). Open and seen:
 
-- Release 1.3 is not complete: ECO_STATE
+- Release 1.3 is not complete. The ECO of revision 2 on S12's base gives
+  `SIGNOFF PASS` for `volume_matcher-eco` (`frozen` passing, 70 cells
+  added and 155 nets routed again against 80 and 250, setup +0.250 ns) and
+  no verdict yet for `nishio_fm-eco`. At the top the ECO misses its own target of at most 100
+  nets routed again: `frozen` counts 142 (the stage 147), since the route's
+  one antenna round put 13 diodes in and the router moved 99 release nets
+  to make room, where E1's moved 45 (`runs/s12_release.rst`, section 4).
+  The top's sign-off run that gave this was started beside the
+  partition's and found no partition report for five checks (`levels`,
+  `power`, `ir`, `drc`, `lvs`), so it is void; every other check passed in
+  it, `frozen` among them. Its second run, started at 13:13 once the
+  partition's report existed, had not ended when the session stopped. The own checks on the ECO'd
+  layouts, run by hand, pass: the trunk audit (701 and 292 trunks),
+  TopMetal2 spacing, the floorplan check (four chains of 1,157 in the
+  partition), the scan shift through every chain of both ECO'd netlists and
+  the reset check; flat timing over the ECO'd levels was not run. Release
+  1.2 therefore stays the signed-off layout of revision 2.
 - S12 is not one uninterrupted `make signoff`. The base was stopped by hand
   where the target went on to the ECO, whose stage at that commit stopped on
   the top; the ECO ran at bf0dd9b on a copy of the base's build folder, and
