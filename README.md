@@ -345,7 +345,9 @@ level (S12). Open and seen:
   partition's and found no partition report for five checks (`levels`,
   `power`, `ir`, `drc`, `lvs`), so it is void; every other check passed in
   it, `frozen` among them. Its second run, started at 13:13 once the
-  partition's report existed, had not ended when the session stopped. The own checks on the ECO'd
+  partition's report existed, had passed every check that it had reached,
+  `power`, `ir` and `lvs` among them, and was in `drc` when the session
+  stopped. The own checks on the ECO'd
   layouts, run by hand, pass: the trunk audit (701 and 292 trunks),
   TopMetal2 spacing, the floorplan check (four chains of 1,157 in the
   partition), the scan shift through every chain of both ECO'd netlists and
