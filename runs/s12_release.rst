@@ -184,7 +184,7 @@ Sign-off of the ECO configurations, at bf0dd9b:
   kept), ``equiv``, ``rtl``, ``gatesim`` (24 of 24), ``electrical``,
   ``slack`` (setup +0.092 ns, hold +0.078 ns at fast), ``antenna`` and
   the rest. The second run, started at 13:13 once the partition's report
-  existed, had passed every check that it had reached at 13:35 (25 of
+  existed, had passed every check that it had reached at 13:35 (28 of
   them, ``power``, ``ir`` and ``lvs`` among them) and was in ``drc``;
   ``levels`` and ``goals`` had not run.
 
