@@ -110,10 +110,6 @@ proc new_net { name } {
 
 array set patch_net {}
 set changed_nets {}
-# Release nets that only gain pins keep their routes, and the router joins
-# the new pins to them; a net that loses a pin is routed again whole.
-set grown_nets {}
-set cut_nets {}
 set added_cells {}
 
 # Every binding is read before any pin is moved, so that an input can name
@@ -147,7 +143,6 @@ foreach {port target} $patch_outputs {
   if { $old != "NULL" } {
     $iterm disconnect
     lappend changed_nets $old
-    lappend cut_nets $old
   }
   $iterm connect $net
   set patch_net($port) $net
@@ -157,7 +152,6 @@ foreach {port target} $patch_outputs {
 foreach name [dict keys $patch_ports] {
   if { [dict get $patch_ports $name] == "input" } {
     lappend changed_nets $patch_net($name)
-    lappend grown_nets $patch_net($name)
   }
 }
 
@@ -354,7 +348,6 @@ dict for {flop spec} $new_flops {
   lassign [clock_leaf $x $y [dict get $spec leaves]] leaf leaf_x leaf_y
   [$inst findITerm CLK] connect $leaf
   lappend changed_nets $leaf
-  lappend grown_nets $leaf
   set place_target($inst) [list [expr {($x + $leaf_x) / 2}] [expr {($y + $leaf_y) / 2}]]
   utl::report "$flop clocked from [$leaf getName], [load_count $leaf] registers with it"
 }
@@ -394,7 +387,6 @@ dict for {flop spec} $new_flops {
   set reset [net_with_room [[pin_of {*}[dict get $spec reset]] getNet] $x $y]
   [$inst findITerm RESET_B] connect $reset
   lappend changed_nets $reset
-  lappend grown_nets $reset
   utl::report "$flop reset from [$reset getName]"
 }
 
@@ -620,8 +612,6 @@ dict for {flop spec} $new_flops {
   set enable [net_with_room [[$after findITerm SCE] getNet] $x $y]
   [$inst findITerm SCE] connect $enable
   lappend changed_nets $link $enable
-  lappend cut_nets $link
-  lappend grown_nets $enable
   incr length_of($chain_of($after))
   utl::report [format "%s joins the scan chain of %s ahead of %s, %.1f um away" $flop \
     [$chain_of($after) getName] [$after getName] [expr {[lindex $best 0] / double($dbu)}]]
@@ -632,41 +622,13 @@ dict for {flop spec} $new_flops {
 # ------------------------------------------------------------------------------
 
 set changed_nets [lsort -unique $changed_nets]
-array set keeps_route {}
-foreach net $grown_nets {
-  set keeps_route($net) 1
-}
-foreach net $cut_nets {
-  unset -nocomplain keeps_route($net)
-}
-set cleared_count 0
 foreach net $changed_nets {
-  if { [$net getWire] != "NULL" && ![info exists keeps_route($net)] } {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared_count
-  }
-}
-utl::report "[llength $changed_nets] nets changed: $cleared_count cleared for the route,\
-  [array size keeps_route] release nets keep their routes and gain pins"
-# The global route destroys the wire of every net whose pins changed, so the
-# kept routes are detached for it and attached again after.
-set detached {}
-foreach net $changed_nets {
-  set wire [$net getWire]
-  if { [info exists keeps_route($net)] && $wire != "NULL" } {
-    $wire detach
-    lappend detached [list $net $wire]
-  }
-}
-global_route -end_incremental -congestion_report_file $reports/6_1_eco_congestion.rpt
-foreach entry $detached {
-  lassign $entry net wire
   if { [$net getWire] != "NULL" } {
-    utl::error FLW 216 "[$net getName] has a new wire after the global route"
+    odb::dbWire_destroy [$net getWire]
   }
-  $wire attach $net
 }
-utl::report "[llength $detached] kept routes attached again after the global route"
+utl::report "[llength $changed_nets] nets cleared for the route"
+global_route -end_incremental -congestion_report_file $reports/6_1_eco_congestion.rpt
 
 hold_trunks $trunk_boxes
 
