@@ -467,10 +467,11 @@ covered again.
 7 Findings of release 1.2
 =========================
 
-The finding below came from a review of the clock trunk audit against the
-requirement that it stands for. S12 is the run of release 1.3's base
-layout (``runs/s12_release.rst``), which laid both levels out again with
-the fix.
+K1 came from a review of the clock trunk audit against the requirement
+that it stands for, K2 from the ECO of revision 2 on the new base. S12 is
+the run of release 1.3's base layout (``runs/s12_release.rst``), which
+laid both levels out again with the fix of K1; S13 is the release run of
+1.3 (``runs/s13_release.rst``), which made revision 2 on it.
 
 .. list-table::
    :header-rows: 1
@@ -504,4 +505,23 @@ the fix.
        1.1's partition on the two nets; S12: leaf buffers for 2 branches in
        the partition and 8 at the top, trunk audit PASS at both levels,
        both levels signed off with every own check passing
+   * - K2
+     - The ECO stage clears and routes again whole every release net whose
+       pins change, so a net that the patch reads gains one tap buffer
+       beside its driver and is still routed again from end to end. At
+       the top these are the register bridge's address bits, which cross
+       the chip to the four distribution arbiters: on S12's base their new
+       routes broke the antenna rule on four nets, the antenna round put 13
+       diodes in, and the router moved 99 release nets, 142 nets routed
+       again against the ECO's target of 100.
+     - medium (a target of the ECO's own; every other check of
+       ``nishio_fm-eco`` passes)
+     - Not fixed. Four routes were tried and set aside: keeping the wires
+       of nets that only gain pins (the router left each new pin apart from
+       the old wire), holding the unchanged release nets as fixed metal,
+       with or without a second usual pass (markers left), and guides from
+       the old wires (126 nets). The miss stands in ``signoff/pending``.
+     - R1 to R4 and S13 (``runs/s14_release.rst``, section 2: 47 opens in
+       S13's ``volume_matcher-eco``); S14: ``goals`` of ``nishio_fm-eco``
+       OPEN on 142 nets routed again, every other check passing
 

@@ -15,10 +15,12 @@ of section 5. The ports and registers are specified in the interface
 document and the processing in the specification. Figures in these notes
 come from the release run named beside each table.
 
-These notes describe the base layout of release 1.3 (revision 1, commit
-db0deb7, run S12), which lays release 1.1 out again with every clock trunk
-on its rule (design review K1), and the ECO of revision 2 on a base layout
-(section 9). Release 1.1 (5ce8822, run S10) had closed, against release
+These notes describe release 1.3: revision 2, made by the ECO of section 9
+on the base layout of revision 1 that run S12 built from commit db0deb7,
+which lays release 1.1 out again with every clock trunk on its rule
+(design review K1), and signed off in run S14. The base layout's figures
+below are S12's; the ECO keeps its outlines, pins, clocks, grids and
+constraints, and section 9 gives what it changes. Release 1.1 (5ce8822, run S10) had closed, against release
 1.0 (2c04d94, run S5), the partition's outputs to the top's loads
 (constraints, section 3.3), taken the flow's wire RC from sign-off's
 extraction (section 5.5 there), changed the top's channel repeaters,
@@ -510,8 +512,12 @@ In E1 the partition lost 15 ps of setup on a scan-out path through the load
 of one tap buffer, and the top's worst slew rose 3 ps on a release net
 beside which a new net was routed; both are diagnosed in the run's record.
 In S12 the top's route moved 99 release nets to make room and its antenna
-round put 13 diodes in, so 147 nets were routed again against the ECO's
-target of 100 (README, open items).
+round put 13 diodes in, so 147 nets were routed again at the stage, 142 by
+``frozen``, against the ECO's target of 100. This is release 1.3's miss:
+the nets that the top's patch reads are the register bridge's address
+bits, which cross the chip to the four distribution arbiters and are routed
+again whole for one tap buffer beside each driver. The four other routes
+tried are in ``runs/s14_release.rst``, section 2.
 
 9.2 Hand-off views of revision 2
 --------------------------------
@@ -550,15 +556,14 @@ the slack through each tapped net is worth reading before the route.
 10 Open items
 =============
 
-Release 1.2 (run E1) is the last release signed off in all four
-configurations: release 1.1's layout and its ECO give ``SIGNOFF PASS`` at
-both levels, with ``frozen`` passing, and every check of the project's own
-passes on both layouts; its partition holds two clock branches without the
-trunk rule (design review K1, run A2). Release 1.3's base layout (run S12)
-gives ``SIGNOFF PASS`` at both levels with every own check passing, and
-every trunk on its rule. The ECO of revision 2 on it signs off in the
-partition; at the top it routed 142 nets again against its target of 100,
-and its sign-off is not complete (``runs/s12_release.rst``, section 4). Release 1.0
-(run S5) had left the top's slew at the slow corner open, 13 pins up to
-1.298 ns; in S12 the worst pin is at 0.914 ns. The weaknesses that remain
-are listed in the README.
+Release 1.3 gives ``SIGNOFF PASS`` for ``volume_matcher-eco`` and
+``SIGNOFF OPEN`` for ``nishio_fm-eco``, whose only miss is the ECO's own
+target on nets routed again at the top (142 against at most 100, section
+9.1, ``signoff/pending``); every check of the project's own passes on both
+levels of revision 2, and the base layout of revision 1 gives ``SIGNOFF
+PASS`` at both levels (S12, S13). Release 1.2 (run E1) signed off all four
+configurations but its partition holds two clock branches without the
+trunk rule (design review K1, run A2), and release 1.3 replaces it. Release
+1.0 (run S5) had left the top's slew at the slow corner open, 13 pins up
+to 1.298 ns; in S12 the worst pin is at 0.914 ns. The weaknesses that
+remain are listed in the README.

@@ -655,3 +655,91 @@ cell area without macros.
      - 0
      - 269,620
      - ``s12_release.rst``
+   * - R1
+     - nishio_fm, ECO of revision 2 on S12's base, every unchanged release
+       net held, nets named in markers let go
+     - ECO stage on a copy of S12's build, stopped (DRT-0218 on the nets
+       let go)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 10 markers against held nets
+     - not read
+     - ``s14_release.rst``
+   * - R2
+     - nishio_fm and volume_matcher, ECO keeping the wires of nets that only
+       gain pins
+     - ECO stage on a copy of S12's build (87 and 147 nets routed again)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 markers, but open (S13)
+     - not read
+     - ``s14_release.rst``
+   * - R3
+     - nishio_fm and volume_matcher, ECO routing those nets in guides from
+       their old wires
+     - ECO stage on a copy of S12's build (126 and 155 nets routed again)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - ``s14_release.rst``
+   * - R4
+     - nishio_fm, ECO with a held first pass and a usual second pass
+     - ECO stage on a copy of S12's build, stopped (9 markers at the second
+       pass's 64th iteration)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 9
+     - not read
+     - ``s14_release.rst``
+   * - S13
+     - volume_matcher and nishio_fm, base layout (S12's) at 511dbdc
+     - sign-off (PASS at both levels), every own check passes
+     - +0.266, +0.092
+     - 0
+     - +0.082, +0.078 (fast)
+     - not read
+     - 0
+     - 565,118; 269,255
+     - ``s14_release.rst``
+   * - S13
+     - volume_matcher, ECO of R2
+     - ECO stage, GDS, sign-off (FAIL: 47 opens in routing, lvs,
+       parasitics); stopped in the top's sign-off
+     - not read
+     - not read
+     - not read
+     - not read
+     - 47 opens
+     - not read
+     - ``s14_release.rst``
+   * - S14
+     - volume_matcher, ECO of revision 2 on S12's base (release 1.3)
+     - sign-off of S12's ECO database (PASS, ``frozen`` and goals passing)
+     - +0.250
+     - 0
+     - +0.082 (fast)
+     - not read
+     - 0
+     - 565,890
+     - ``s14_release.rst``
+   * - S14
+     - nishio_fm, ECO of revision 2 on S12's base (release 1.3)
+     - sign-off of S12's ECO database (OPEN: goals, 142 nets routed again
+       against 100), flat timing (PASS), every own check passes,
+       ``make handoff-eco``
+     - +0.092
+     - 0
+     - +0.078 (fast)
+     - not read
+     - 0
+     - 269,620
+     - ``s14_release.rst``

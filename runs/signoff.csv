@@ -14,19 +14,19 @@ nishio_fm,synth_cells,8844
 nishio_fm,timed_endpoints,10745
 nishio_fm,wire_length_um,1.41304e+06
 nishio_fm-eco,bench_event_cycles,2048
-nishio_fm-eco,cell_area_um2,270268
+nishio_fm-eco,cell_area_um2,269620
 nishio_fm-eco,core_area_um2,1.34574e+07
 nishio_fm-eco,die_area_um2,1.34771e+07
-nishio_fm-eco,excepted_endpoints,1208
+nishio_fm-eco,excepted_endpoints,1190
 nishio_fm-eco,exceptions,10
-nishio_fm-eco,hold_slack_ns,0.09436
+nishio_fm-eco,hold_slack_ns,0.078393
 nishio_fm-eco,max_delays_ns,8.695
 nishio_fm-eco,period_ns,8.695
-nishio_fm-eco,power_mw,113.09
-nishio_fm-eco,setup_slack_ns,0.161044
+nishio_fm-eco,power_mw,112.956
+nishio_fm-eco,setup_slack_ns,0.092162
 nishio_fm-eco,synth_cells,8844
-nishio_fm-eco,timed_endpoints,10754
-nishio_fm-eco,wire_length_um,1.41626e+06
+nishio_fm-eco,timed_endpoints,10745
+nishio_fm-eco,wire_length_um,1.4206e+06
 volume_matcher,bench_event_cycles,2048
 volume_matcher,cell_area_um2,565118
 volume_matcher,core_area_um2,2.00861e+06
