@@ -464,14 +464,17 @@ covered again.
      - ``electrical`` of ``nishio_fm-eco`` (E1), and the coupling of the net
        in sign-off's extractions of release 1.1 and of the ECO in E1
 
-7 Findings of release 1.2
-=========================
+7 Findings of releases 1.2 and 1.3
+==================================
 
 K1 came from a review of the clock trunk audit against the requirement
 that it stands for, K2 from the ECO of revision 2 on the new base. S12 is
 the run of release 1.3's base layout (``runs/s12_release.rst``), which
-laid both levels out again with the fix of K1; S13 is the release run of
-1.3 (``runs/s13_release.rst``), which made revision 2 on it.
+laid both levels out again with the fix of K1, and in which the ECO made
+revision 2 on it; S14 is the sign-off run of release 1.3
+(``runs/s14_release.rst``), and S13 is the run of the ECO route that kept
+the wires of nets that only gain pins and stopped on 47 opens (section 3
+of that record).
 
 .. list-table::
    :header-rows: 1

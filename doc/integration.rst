@@ -18,7 +18,8 @@ come from the release run named beside each table.
 These notes describe release 1.3: revision 2, made by the ECO of section 9
 on the base layout of revision 1 that run S12 built from commit db0deb7,
 which lays release 1.1 out again with every clock trunk on its rule
-(design review K1), and signed off in run S14. The base layout's figures
+(design review K1), and judged by sign-off in run S14, which leaves it
+not signed off (section 10). The base layout's figures
 below are S12's; the ECO keeps its outlines, pins, clocks, grids and
 constraints, and section 9 gives what it changes. Release 1.1 (5ce8822, run S10) had closed, against release
 1.0 (2c04d94, run S5), the partition's outputs to the top's loads

@@ -9,7 +9,7 @@ Release 1.3 is revision 2 made by the ECO on S12's base layout
 (``runs/s12_release.rst``). In S12 the ECO's stage, at bf0dd9b, routed 142
 nets again at the top against its target of 100, and the top's sign-off
 did not complete. The runs below tried four other routes for the ECO,
-then signed off the layout that S12 had built. All ran on one machine at
+then ran sign-off on the layout that S12 had built. All ran on one machine at
 the thread counts given, beside one another.
 
 ==========  =========================================================  ==========================

@@ -14,12 +14,14 @@ each with four SRAM macros.
 
 ## State
 
-**Release 1.3 is the release, and it misses one target.** It is revision 2
+**Release 1.3 is the release. It is not signed off:** `nishio_fm-eco` is
+`SIGNOFF OPEN` on the ECO's own target of nets routed again, and the
+release was not built by one `make signoff`. It is revision 2
 of the register view (interface document, section 8; specification,
 section 10; ID 0x4E464D02), made by the ECO on the base layout of revision 1
 that run S12 built from commit db0deb7, in which every clock trunk is on its
 rule. The ECO stage is that of bf0dd9b; no input of the base or of the ECO
-differs between bf0dd9b and 5821070, the commit that signed it off.
+differs between bf0dd9b and 5821070, the commit of its sign-off run.
 
 - `volume_matcher-eco`: `SIGNOFF PASS`, `frozen` and every goal passing.
 - `nishio_fm-eco`: `SIGNOFF OPEN` on `goals` alone: the ECO routed 142 nets
@@ -39,7 +41,7 @@ The sign-off of release 1.3 is run S14 (`runs/s14_release.rst`):
 `make eco-signoff` and `make handoff-eco` on a copy of the build folder in
 which S12 had made the ECO, in a clone of 6ff55a1 that was moved to 5821070
 (which adds only the pending row) before the top's sign-off began; `make`
-found every stage up to date, so S14 signed off the databases that S12
+found every stage up to date, so S14 judged the databases that S12
 built.
 
 Release 1.2 (bd021f1, run E1) made revision 2 on release 1.1's layout and
